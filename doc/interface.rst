@@ -147,9 +147,9 @@ Once a beat is on the port with ``fft_valid`` high, the beat and its tags hold u
 the cycle in which ``fft_ready`` is high. ``fft_valid`` then falls or the next beat
 follows in the next cycle. Every beat of a symbol carries the same stream and symbol
 tags, and the N/4 beats of a symbol leave one after the other with no beat of another
-symbol between them. ``fft_valid`` may fall between two beats of a symbol only while
-``fft_ready`` has been low; with ``fft_ready`` held high, a symbol's beats leave in
-N/4 consecutive cycles at four lanes and every other cycle at two lanes.
+symbol between them. With ``fft_ready`` held high, a symbol's beats leave in N/4
+consecutive cycles at four lanes and in every other cycle at two lanes. At four lanes
+``fft_valid`` falls between two beats of a symbol only after ``fft_ready`` has been low.
 
 The symbols of one stream leave in the order in which they were received. Symbols of
 different streams may leave in any order, so a testbench compares each stream's

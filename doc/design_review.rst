@@ -1,0 +1,174 @@
+Pisces-RSB design review
+========================
+
+Each finding below is a fault of the block's first plan, shown by a concrete case that
+fails. Findings R1 to R10 were raised against the plan before the RTL was written, and
+R11 to R14 against the later changes to the descriptor queue, the coefficient writes and
+the resets. The design takes the fix given in each row. The last column names the
+testbench run, assertion or flow check that covers the finding, and you can find each run
+under its name in the testbench.
+
+A high severity means that data are lost or emitted wrong in normal use. A medium
+severity means that a budget, a reset window or a flow step fails in a case that the
+plan had to handle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. A discarded symbol keeps its staging slot
+     - N = 2,048, W = 64, one sample in 11 cycles. The prefix of symbol k + 1 is staged,
+       and then ``ing_sync`` arrives in its body and discards it. A slot that is freed
+       only by a tail read is never freed, so the stream stops until reset, or a plain
+       "staged" flag hands the stale prefix to the next symbol.
+     - high
+     - The slot records which symbol it holds. A symbol discarded by a sync, an overrun
+       or a disable frees its slot once its staging writes already issued have retired.
+     - ``sync_discard``, ``overrun`` and the buffer model check
+   * - R2. A registered ``fft_ready`` loses beats or halves the rate
+     - ``fft_ready`` is 1 1 1 1 1 0 1 1 in cycles 0 to 7. With ready taken from a
+       register, the beat on the port in cycle 5 is replaced although ready is low, and
+       the next beat is sent twice. The only safe registered scheme sends every other
+       cycle, which gives a symbol_lane_cycles of 8,188.
+     - high
+     - ``fft_ready`` has no register of its own. It drives the output FIFO's read
+       pointer and the output registers' load enables, with about 310 ps left at SS after
+       its 370 ps input budget.
+     - ``ready_random``, the goal symbol_lane_cycles in ``workload``, and the setup slack
+       of the ``fft_ready`` paths at SS
+   * - R3. An output FIFO as deep as the read pipeline leaves gaps
+     - With 14 cycles from read issue to the FIFO and pops seen one cycle late, the
+       credit loop is 15 cycles long and holds 14 credits. A 4,096-point symbol then
+       takes 1,097 cycles, so symbol_lane_cycles is 4,388, over the limit of 4,096.
+     - medium
+     - The FIFO holds the issue-to-FIFO depth plus its own cycle plus one beat for each
+       register on the credit path. The specification derives 18 beats for the present
+       pipeline, and the FIFO has 20.
+     - the goal symbol_lane_cycles in ``workload``
+   * - R4. The sine and cosine overflow 15 bits near each quarter turn
+     - Phase 0 lies pi/256 below the midpoint of segment 0, and the first-order cosine
+       there is 16,385.5, above the 15-bit maximum of 16,383. A wrap negates the sample.
+       This hits 1.1% of all phases and every sample at a control word of 0, and a
+       bit-exact model with the same wrap cannot see it.
+     - high
+     - The converter saturates sine and cosine to plus or minus 16,383 in the model and
+       the RTL.
+     - ``phases``, and the model's own comparison with a floating-point reference
+   * - R5. Setting changes reach symbols already queued
+     - Symbol k of a stream is complete and waits on ``fft_ready`` low. Software
+       disables the stream, sets N = 2,048, a new base page and new coefficients, and
+       enables it again, so symbol k is read as 512 words from the new region. A control
+       word changed inside symbol k rotates its body with the new word while its phase and
+       staged prefix used the old one. A coefficient write from ``pclk`` can also meet a
+       lane's read of the same word.
+     - high
+     - The descriptor carries the phase, control word, N, W, table entry and start
+       address. Writes to ``FORMAT``, ``REGION``, a prefix table or the coefficients
+       complete with ``apb_pslverr`` and no effect unless the stream is idle, as judged
+       by the core (R13). A new control word applies from the next symbol.
+     - ``fcw_step``, ``busy_writes``
+   * - R6. The APB side cannot see the core reset at once
+     - The core runs two ``clk`` cycles after ``rst_n`` rises, but the ``pclk`` side
+       learns of it 20 to 30 ns later, so an access in the first ``pclk`` cycle fails
+       where "out of reset" promises success. At entry, a request raised just after
+       ``rst_n`` falls is never acknowledged, so the APB access hangs while ``rst_n`` is
+       held and the write is carried out afterwards.
+     - medium
+     - For APB, the core is in reset while the ``pclk`` copy of its reset is asserted,
+       and the interface document states both windows. An access that waits for the core
+       when the copy rises ends with ``apb_pslverr``, and the core never carries out a
+       request raised before it left reset (R14).
+     - ``reset_core``
+   * - R7. Regions overrun in the sizing case at two lanes
+     - All four streams complete together once per 4,096-point symbol. Served in
+       completion order at two lanes, a 2,048-point stream can wait 2,048 + 2,048 +
+       1,024 = 5,120 cycles, but its region fills after about 3,000 to 3,700 cycles. The
+       rule of one symbol plus one page was also wrong, because 17 pages leave 48 spare
+       words for a 4,096-point symbol, not a page.
+     - high
+     - The scheduler serves the stream with the least slack first. Region sizes follow
+       from the stream's average input rate, as derived in the specification. The claim
+       of a sustained two samples a cycle was withdrawn.
+     - ``workload`` (no overrun at aligned completions), ``overrun``
+   * - R8. At two lanes, staging double-books the lanes
+     - At two lanes an emission word holds the lanes for two cycles. A staging read in
+       the second cycle reaches the lanes while they still work on samples 2 and 3 of
+       the emission word, so both words are corrupted or the pipeline must stall.
+     - medium
+     - Staging uses only word slots in which the lanes would otherwise be idle.
+     - the lane-slot assertion in ``workload``, run at four lanes only because the
+       testbench does not simulate two lanes
+   * - R9. A clock trunk on M7 along the centre line cannot be built
+     - M7 is vertical in the kit and M8 carries power only. The centre line crosses the
+       west bank group for about 166 um, where there are no rows and the channels are
+       blocked, so no trunk buffer can be placed. A ``clk`` pin at mid-height faces the
+       obstruction of bank 0.
+     - medium
+     - The ``clk`` pin is level with the row band above the banks, and the trunk runs
+       on M6 with a double-width, double-spacing rule in that band, buffered every 60 to
+       80 um. A west column holds the APB slave and the clock roots. The specification
+       derives the insertion delay from that route.
+     - the clock tree run's insertion and skew figures, and the layout picture
+   * - R10. The limits were too lenient
+     - A period bound of 0.741 ns accepts 1.3495 GHz, while 1.35 GHz is 0.74074 ns.
+       Ports had no driver or load, so constraints with an ideal driver and no load
+       would pass. The ceiling of 170,000 cells lies far above what one level can sign
+       off.
+     - medium
+     - The period bound is 0.7407 ns, and every budgeted port has a BUFx4_ASAP7_75t_R
+       driver and a 4 fF load. The cell ceiling stays at twice the estimate, because
+       synthesis settings alone move the count by half. The size is held by the choice of
+       the lane count at the first synthesis instead.
+     - the sign-off sdc check on every run, and the trial synthesis count in the run
+       records
+   * - R11. The descriptor queue had no stated depth
+     - N = 128, W = 0, a region of 17 pages and ``fft_ready`` low. The region holds 34
+       symbols but the queue holds fewer, so a complete symbol could vanish without a
+       flag or a count.
+     - high
+     - The queue holds four descriptors per stream. A full queue at the start of a
+       symbol is the third overrun condition, with the same discard, flag and counter as
+       the other two.
+     - ``desc_full``
+   * - R12. A 32-bit write to a 64-bit coefficient word had no defined effect on the
+       other half
+     - Software writes coefficients 0 and 1 of a stream. Without a rule, the write
+       could clear coefficients 2 and 3 of the same memory word or write stale data into
+       them.
+     - medium
+     - The write uses the memory's bit write mask, so each 32-bit write changes exactly
+       its own two coefficients. No holding register is needed.
+     - ``formats``
+   * - R13. The first APB write after an APB reset alone was judged on a synchronizer's
+       reset value
+     - ``presetn`` is pulsed while stream 0 runs. The first coefficient write after the
+       reset is judged against an idle status whose synchronizer has just come out of
+       reset, so it can be accepted and change the window of the running stream.
+     - high
+     - The core judges the idle rule when it carries out the access, and coefficient
+       writes ask the core first. ``apb_pready`` stays low for three ``pclk`` cycles after
+       the APB reset ends, so the copy of the core reset and the handshake synchronizers
+       hold true values before the first access.
+     - ``reset_apb``
+   * - R14. A write reported as having no effect could be carried out after a short
+       ``rst_n`` pulse
+     - An APB write is waiting for the core when ``rst_n`` is pulsed low for a few
+       ``clk`` cycles. The ``pclk`` copy of the reset ends the access with
+       ``apb_pslverr``, but the core leaves reset, still sees the request high and carries
+       out the write.
+     - medium
+     - ``rst_n`` must stay low for at least five ``pclk`` cycles, so that the ``pclk``
+       copy always sees it. The core's previous-request register resets to 1, so a
+       request that was already raised when the core left reset is never carried out.
+     - ``reset_core``
+
+The pin counts and pitch on each edge, the far-bank read cycle, the bank address and
+write-data cycle, the port slack of the ingress and the output, the hold buffers in front
+of the memories, the latency budget and the static IR drop fed from the M9 pins were
+recomputed in the same way and fit. The centre's local density is close to its limit and
+is checked at the first placement.
