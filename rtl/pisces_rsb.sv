@@ -107,9 +107,7 @@ module pisces_rsb
 
   // ingress, one per stream
   for (genvar s = 0; s < STREAMS; s++) begin : g_ingress
-    rsb_ingress #(
-      .STREAM (s)
-    ) u_ingress (
+    rsb_ingress u_ingress (
       .clk           (clk),
       .rst           (rst_core),
       .scan_en       (scan_en),
