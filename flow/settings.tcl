@@ -1,0 +1,77 @@
+# Pisces-RSB flow settings
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pisces_rsb"}]
+set thread_count 4
+
+# libraries
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef]
+set memory_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
+set vts {RVT LVT}
+
+proc corner_libs {corner} {
+    global lib_dir vts memory_masters
+    set files {}
+    foreach vt $vts {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+        }
+    }
+    foreach master $memory_masters {
+        lappend files $lib_dir/$master.lib
+    }
+    return $files
+}
+
+# Keep the placer and repair off cells without a scan twin or with poor pin
+# access, as in synthesis.
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
+
+# outline
+# The core is a 4:1 strip sized for 62% utilization with the memories. The
+# die adds a margin of eight rows, which is also 40 sites.
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 2.16
+set core_width 485.028
+set core_height 120.96
+set utilization_target 0.62
+
+# floorplan
+# West column for the APB slave and the clock roots, bank pairs with their
+# pin edges facing an 8 um routing channel, and the centre between the groups.
+set west_column_width 20.0
+set channel_width 8.0
+set bank_bottom_space 17.28
+set macro_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chain_count 12
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# power grid
+set rail_width 0.018
+set row_strap_width 0.12
+set row_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 20.0
+
+# placement
+set place_density 0.68
