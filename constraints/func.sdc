@@ -67,12 +67,13 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # scan_en switches only between shift and capture, at the tester's pace, and
 # sign-off holds it by case analysis in every mode. The flow gives it one
-# shift cycle (13 core cycles) for setup with hold kept at the launch edge,
-# and bounds its crossing to the APB flops like the other crossings.
+# shift cycle (13 core cycles) for setup with hold kept at the launch edge.
+# Into the APB flops it is bounded to the shift period less the 2 ns port
+# budget of the shift mode, because those flops see it only at 100 MHz.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup 13 -from [get_ports scan_en]
     set_multicycle_path -hold 12 -from [get_ports scan_en]
-    set_max_delay 740.7 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+    set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
