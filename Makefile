@@ -8,7 +8,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan_swap place scan_stitch detail_place picture early check_floorplan clean FORCE
+.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route eco final gds views route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
 
 all: picture
 
@@ -43,10 +43,24 @@ $(STAMPS)/synth.hash: tools/synth.tcl constraints/func.sdc $(RTL) FORCE
 $(BUILD)/synth.v: $(STAMPS)/synth.hash
 	$(call run_stage,synth,$(SYNTH_CMD) $@ $(RTL))
 
+# memory abstracts
+# The coefficient memory is read from a copy of the kit's abstract with its
+# M4 supply straps set back from the pin edge. Every stage and report that
+# reads memory abstracts takes the copy.
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+REGFILE_LEF := build/kit/fakeregfile_128x64.lef
+LEF_FILES := $(addprefix $(KIT_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef) $(REGFILE_LEF)
+
+regfile_lef: $(REGFILE_LEF)
+
+$(REGFILE_LEF): scripts/regfile_lef.py $(KIT_LEF)/fakeregfile_128x64.lef
+	$(call run_stage,regfile_lef,python3 scripts/regfile_lef.py --input $(KIT_LEF)/fakeregfile_128x64.lef --output $@)
+
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
-$(STAMPS)/floorplan.hash: flow/floorplan.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/synth.v FORCE
+$(STAMPS)/floorplan.hash: flow/floorplan.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/synth.v $(REGFILE_LEF) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
@@ -97,10 +111,88 @@ $(STAMPS)/detail_place.hash: flow/detail_place.tcl flow/settings.tcl constraints
 $(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail_place.hash
 	$(call run_stage,detail_place,$(PNR_CMD) flow/detail_place.tcl)
 
+# clock tree
+cts: $(BUILD)/cts.odb
+
+$(STAMPS)/cts.hash: flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
+	$(stamp)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,cts,$(PNR_CMD) flow/cts.tcl)
+
+# routing
+route: $(BUILD)/routed.odb
+
+$(STAMPS)/route.hash: flow/route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/cts.odb FORCE
+	$(stamp)
+
+$(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.hash
+	$(call run_stage,route,$(PNR_CMD) flow/route.tcl)
+
+# ECO on the routed layout
+# The ECO saves the routed layout unchanged when no violations remain.
+# ECO=0 skips it and takes the routed layout as the final one.
+ECO ?= 1
+eco: $(BUILD)/eco.odb
+
+$(STAMPS)/eco.hash: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/routed.odb FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.hash
+	$(call run_stage,eco,$(PNR_CMD) flow/eco.tcl)
+
+# final layout
+# final.odb and final.def are copies of the ECO's layout, or of the routed
+# one with ECO=0. The GDS, the views, the checks and sign-off read them.
+LAYOUT := $(if $(filter 1,$(ECO)),eco,routed)
+LAYOUT_ODB := $(BUILD)/final.odb
+LAYOUT_DEF := $(BUILD)/final.def
+final: $(LAYOUT_DEF)
+
+$(STAMPS)/final.hash: $(BUILD)/$(LAYOUT).odb $(BUILD)/$(LAYOUT).def FORCE
+	$(stamp)
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final.hash
+	cp $(BUILD)/$(LAYOUT).odb $(BUILD)/final.odb
+	cp $(BUILD)/$(LAYOUT).def $(BUILD)/final.def
+	@echo "final: $(BUILD)/final.def from the $(LAYOUT) layout"
+
+# GDS
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: scripts/merge_gds.py $(LAYOUT_DEF) $(REGFILE_LEF)
+	$(call run_stage,gds,$$PYTHON_EXE scripts/merge_gds.py --def $(LAYOUT_DEF) --lef $(REGFILE_LEF) --output $@)
+
+# hand-off views, one router session per corner
+views: $(BUILD)/views/pisces_rsb_ff.lib
+
+$(BUILD)/views/pisces_rsb_ff.lib: flow/views.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_ODB)
+	$(call run_stage,views_ss,VIEW_CORNER=SS LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
+	$(call run_stage,views_tt,VIEW_CORNER=TT LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
+	$(call run_stage,views_ff,VIEW_CORNER=FF LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
+
+# routed layout picture
+route_picture: runs/routed.png
+
+runs/routed.png: flow/route_picture.tcl $(LAYOUT_DEF) $(REGFILE_LEF)
+	$(call run_stage,route_picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DEF) openroad -exit flow/route_picture.tcl)
+
+# layout checks
+report_clock: $(LAYOUT_DEF) $(REGFILE_LEF)
+	CLOCK_DEF=$(LAYOUT_DEF) openroad -exit scripts/report_clock.tcl
+
+report_utilization: $(LAYOUT_DEF) $(REGFILE_LEF)
+	python3 scripts/report_utilization.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(LEF_FILES))
+
+# Add VT_FLAGS=--check once the recovery step has run, which turns the
+# report into a check.
+report_vt_mix: $(LAYOUT_DEF)
+	python3 scripts/report_vt_mix.py --def $(LAYOUT_DEF) $(VT_FLAGS)
+
 # layout picture
 picture: $(BUILD)/placed.png
 
-$(BUILD)/placed.png: flow/picture.tcl $(BUILD)/placed.def
+$(BUILD)/placed.png: flow/picture.tcl $(BUILD)/placed.def $(REGFILE_LEF)
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl)
 
 # early sign-off of the placed layout
@@ -110,8 +202,26 @@ early: $(BUILD)/placed.def
 # floorplan and scan targets
 # Add CHECK_FLAGS=--frozen once the outline is frozen, which turns the
 # utilization report into a check.
-check_floorplan: $(BUILD)/placed.def
+check_floorplan: $(BUILD)/placed.def $(REGFILE_LEF)
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl $(CHECK_FLAGS)
+
+# netlist checks
+# NETLIST is the netlist of the latest layout, written from its database.
+# The equivalence run synthesizes the RTL once more for the checker's hints.
+.PHONY: scan_flush xcheck equiv
+NETLIST ?= $(BUILD)/placed.v
+
+$(BUILD)/%.v: $(BUILD)/%.odb flow/write_netlist.tcl
+	$(call run_stage,netlist_$*,LAYOUT_ODB=$< NETLIST_FILE=$@ $(PNR_CMD) flow/write_netlist.tcl)
+
+scan_flush: $(NETLIST)
+	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/scan_flush.sh $(NETLIST) $(BUILD)/scan_flush
+
+xcheck: $(NETLIST)
+	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/xcheck.sh $(NETLIST) $(BUILD)/xcheck
+
+equiv: $(NETLIST)
+	$(EQUIV_RUN_CMD) $(NETLIST) $(BUILD)/equiv $(RTL)
 
 clean:
 	rm -rf $(BUILD)

@@ -150,6 +150,35 @@ foreach net $trunk_nets {
 # keep the hand-placed buffers through tree building and repair
 set_dont_touch [concat [lmap buffer $trunk_buffers {$buffer getName}] $memory_buffers]
 
+# move the wide clock gates among their registers
+# A gate that drives 64 registers or more goes to the centre of its loads,
+# so that its tree starts among them. Left where placement put it, each
+# output FIFO gate sat about 66 um west of its registers, and the gated
+# registers ended up to 25 ps after the latest ungated ones.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [inst_centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    if {$loads >= 64} {
+        place_at $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+        incr moved_gates
+    }
+}
+puts "cts: $moved_gates wide clock gates moved among their registers"
+
 # gather the port registers on one branch
 # The port budgets count from the mean clock arrival at these registers, so
 # they share one branch buffer. A gated register brings its clock gate along.
@@ -222,7 +251,10 @@ puts "cts: [llength $tree_nets] nets get a tree"
 # The builder balances a net only against the time already built behind its
 # sinks, so the gated nets get their trees first, then the port branch, and
 # last the root net and pclk. Trunk and branch buffers are SLVT and the
-# cluster and leaf buffers LVT, as the insertion delay budget needs.
+# cluster and leaf buffers LVT, as the insertion delay budget needs. Clusters
+# of up to 40 registers within 60 um build most trees of the wide gated
+# groups with two or three levels in place of three or four, and took 5 ps
+# more off the skew with the gates moved.
 set leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cluster_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set branch_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -230,8 +262,8 @@ set gated_nets [lmap net [lrange $tree_nets 3 end] {$net getName}]
 clock_tree_synthesis -clk_nets $gated_nets \
     -buf_list $leaf_buffers \
     -sink_clustering_buffer $cluster_buffers \
-    -sink_clustering_size 28 \
-    -sink_clustering_max_diameter 45 \
+    -sink_clustering_size 40 \
+    -sink_clustering_max_diameter 60 \
     -max_skew 30 \
     -max_sink_slew 70 \
     -apply_ndr none

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count 8
-read_db $build_dir/final.odb
+read_db $build_dir/routed.odb
 
 # read the corners behind the built tree
 read_corners SS TT FF
@@ -85,10 +85,23 @@ global_route -end_incremental
 
 # route the touched nets and fill again
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -via_in_pin_bottom_layer M4 \
     -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+
+# check wiring and rules on the patched layout
+set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+file delete -force $build_dir/reports/eco_drc_final.rpt
+detailed_route -check_only -output_drc $build_dir/reports/eco_drc_final.rpt
+set drc_count 0
+if {[file exists $build_dir/reports/eco_drc_final.rpt]} {
+    set channel [open $build_dir/reports/eco_drc_final.rpt]
+    set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "eco: $drc_count router DRC violations, $antennas antenna violations"
 
 # save before any extraction
 write_db $build_dir/eco.odb

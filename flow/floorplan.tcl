@@ -8,8 +8,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-foreach master $memory_masters {
-    read_lef $lef_dir/$master.lef
+foreach lef $memory_lefs {
+    read_lef $lef
 }
 foreach lib [corner_libs SS] {
     read_liberty $lib
@@ -56,7 +56,10 @@ if {[llength $banks] != 16 || [llength $stages] != 2 || [llength $coefs] != 1} {
 
 # size the bank pairs
 # Each pair is a whole number of sites wide, so every bank edge that faces
-# rows lands on the site grid.
+# rows lands on the site grid. The odd bank of a pair ends exactly where the
+# next pair begins, since a gap under the M4 spacing between the banks' M4
+# obstructions is a violation the router cannot clear. The channel takes the
+# rest of the pitch and is a little wider than the setting.
 proc snap {value step {origin 0}} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
@@ -64,15 +67,15 @@ set bank_master [[lindex $banks 0 1] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pair_pitch [expr {ceil((2 * $bank_width + $channel_width) / $site_width) * $site_width}]
-set east_offset [expr {ceil(($bank_width + $channel_width) / $site_width) * $site_width}]
+set east_offset [expr {$pair_pitch - $bank_width}]
 set bank_y [expr {$core_y0 + $bank_bottom_space}]
 set bank_top [expr {$bank_y + $bank_height}]
 set west_group_x [snap [expr {$core_x0 + $west_column_width}] $site_width $core_x0]
 set east_group_x [expr {$west_group_x + floor(($core_x1 - $west_group_x - 4 * $pair_pitch) / $site_width) * $site_width}]
 set centre_x0 [expr {$west_group_x + 4 * $pair_pitch}]
 set centre_x1 $east_group_x
-puts [format "floorplan: pair pitch %.3f um, centre %.3f to %.3f um (%.1f um wide)" \
-    $pair_pitch $centre_x0 $centre_x1 [expr {$centre_x1 - $centre_x0}]]
+puts [format "floorplan: pair pitch %.3f um, channel %.3f um, centre %.3f to %.3f um (%.1f um wide)" \
+    $pair_pitch [expr {$east_offset - $bank_width}] $centre_x0 $centre_x1 [expr {$centre_x1 - $centre_x0}]]
 if {$centre_x1 - $centre_x0 < 100} {
     error "floorplan: the centre between the bank groups is too narrow"
 }
@@ -98,6 +101,53 @@ foreach entry [lsort -integer -index 0 $banks] {
     }
     $inst setPlacementStatus FIRM
 }
+
+# check the M4 obstruction gaps between neighbouring banks
+# Each bank's M4 obstructions are mapped through its orientation, and the
+# gap to the next bank east must be zero or at least the wide-metal spacing.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set obstruction_x {}
+foreach entry $banks {
+    lassign $entry index inst
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set x [[$inst getBBox] xMin]
+    set x0 ""
+    set x1 ""
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne $m4} {
+            continue
+        }
+        if {[$inst getOrient] eq "MY"} {
+            set left [expr {$x + $width - [$box xMax]}]
+            set right [expr {$x + $width - [$box xMin]}]
+        } else {
+            set left [expr {$x + [$box xMin]}]
+            set right [expr {$x + [$box xMax]}]
+        }
+        set x0 [expr {$x0 eq "" ? $left : min($x0, $left)}]
+        set x1 [expr {$x1 eq "" ? $right : max($x1, $right)}]
+    }
+    if {$x0 eq ""} {
+        error "floorplan: bank $index has no M4 obstruction"
+    }
+    lappend obstruction_x [list $x0 $x1 $index]
+}
+set obstruction_x [lsort -integer -index 0 $obstruction_x]
+set wide_spacing [$m4 getSpacing [$bank_master getWidth] [$bank_master getHeight]]
+set abutted 0
+for {set next 1} {$next < [llength $obstruction_x]} {incr next} {
+    lassign [lindex $obstruction_x $next-1] -> west_x1 west_index
+    lassign [lindex $obstruction_x $next] east_x0 -> east_index
+    set gap [expr {$east_x0 - $west_x1}]
+    if {$gap < 0 || ($gap > 0 && $gap < $wide_spacing)} {
+        error [format "floorplan: M4 obstructions of banks %d and %d are %.3f um apart" $west_index $east_index [expr {double($gap) / $dbu}]]
+    }
+    if {$gap == 0} {
+        incr abutted
+    }
+}
+puts [format "floorplan: %d bank edges abutted, every other M4 obstruction gap at least %.3f um" $abutted [expr {double($wide_spacing) / $dbu}]]
 
 # place the small memories beside the lanes
 # They stand in one column on the west side of the centre, mirrored so their

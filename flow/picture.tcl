@@ -7,8 +7,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-foreach master $memory_masters {
-    read_lef $lef_dir/$master.lef
+foreach lef $memory_lefs {
+    read_lef $lef
 }
 read_def $build_dir/placed.def
 

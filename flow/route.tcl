@@ -32,8 +32,10 @@ detailed_placement
 # banks and the memory column still overflowed by one track, each with free
 # tracks left. The last few edges lay over the memory column, where M6 is the
 # only horizontal layer and carries no pin access, so M5 to M7 keep nothing
-# back.
-set_global_routing_layer_adjustment M2 0.30
+# back. With 0.30 on M2, one to four edges in the row bands above and below
+# the banks still ended one track over, each with free tracks, so M2 keeps
+# 0.25 back.
+set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5-M7 0.0
@@ -61,6 +63,14 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
+
+# route globally once more
+# The incremental reroute stops after three passes, and once left four edges
+# one track over their adjusted capacity with free tracks beside them. A full
+# route takes as many passes as it needs, and detailed routing follows its
+# guides.
+file delete -force $congestion_report
+global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion_report
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     error "route: global route overflows after repair, see $congestion_report"
 }
@@ -79,6 +89,7 @@ write_db $build_dir/global_route.odb
 # left to the supply mesh.
 # The memories' M4 pins take their vias inside the pin, so that no wire
 # leaves a pin on M4 beside the memories' own supply pins.
+file delete -force $build_dir/reports/route_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -via_in_pin_bottom_layer M4 \
     -output_drc $build_dir/reports/route_drc.rpt -verbose 1
@@ -119,6 +130,7 @@ puts "route: [llength $open_nets] connected nets without wires"
 if {[llength $open_nets]} {
     puts "route: unrouted [lrange $open_nets 0 19]"
 }
+file delete -force $build_dir/reports/route_drc_final.rpt
 detailed_route -check_only -output_drc $build_dir/reports/route_drc_final.rpt
 set drc_count 0
 if {[file exists $build_dir/reports/route_drc_final.rpt]} {
@@ -129,8 +141,8 @@ if {[file exists $build_dir/reports/route_drc_final.rpt]} {
 puts "route: $drc_count router DRC violations"
 
 # save before any extraction
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
 
 # time the routed layout
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

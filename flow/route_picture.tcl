@@ -8,8 +8,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs [list $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]] {
     read_lef $lef
 }
-foreach master $memory_masters {
-    read_lef $lef_dir/$master.lef
+foreach lef $memory_lefs {
+    read_lef $lef
 }
 read_def $layout_def
 

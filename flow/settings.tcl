@@ -11,6 +11,13 @@ set thread_count 4
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef]
 set memory_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
+
+# The coefficient memory is read from a copy of the kit's abstract with its
+# M4 supply straps set back to 0.096 um, as in fakeregfile_64x64. The kit's
+# straps start 24 nm past the signal pins and leave no legal pin access.
+# scripts/regfile_lef.py writes the copy.
+set kit_copy_dir build/kit
+set memory_lefs [list $lef_dir/fakeram_256x128.lef $lef_dir/fakeregfile_64x64.lef $kit_copy_dir/fakeregfile_128x64.lef]
 set vts {RVT LVT}
 
 proc corner_libs {corner} {

@@ -5,3 +5,7 @@ route_3,8377291,detailed_route,-95.1,-11211.3,8.4,8,453,58669,,,3 um cell-free s
 route_4,8377291,route,-76.1,-9047.7,2.7,4,453,58669,62.1,78377,clock tree with a leaf buffer per memory before the tree; timings extracted at SS TT FF; worst setup only on scan_en to the APB flops
 route_5,8377291,route,-79.9,-9343.3,2.3,0,453,58669,62.1,78377,no cut on M5 to M7; clk group +5.5 ps at SS; 447 of the violations on the coefficient memory's pin edge and 6 between banks of neighbouring pairs
 route_6,8377291,global_route,,,,1,,58669,,,trial tree with LVT leaf buffers only; one M2 track over at the coefficient memory's west edge stopped the run; tree reverted to that of route_5
+route_7,1046712,global_route,-25.0,-202.2,-22.5,4,,58669,,,coefficient memory read from the abstract copy with its M4 straps at 0.096 um; banks of neighbouring pairs abutted; first global route clean; the hold repair added 3008 buffers and the incremental reroute after it left 4 edges one track over
+route_8,1046712,global_route,-25.0,-202.2,-22.5,2,,58669,,,full global route after the repair; 2 edges one track over at x = 116 um in the south row band of the west bank group among the output FIFO registers
+route_9,1046712,global_route,,,,1,,58669,,,clock gates of 64 or more registers moved among them and clusters of 40 within 60 um; setup +14.2 ps and hold +5.1 ps at the clock tree stage; one M2 edge one track over above bank 2 in the first global route
+route_10,1046712,route,10.3,0.0,4.1,0,0,58669,61.9,78247,M2 cut 0.25; no overflow before or after repair; 0 router DRC after 5 iterations; worst hold at FF; ECO found no violations and kept the layout; a rerun from the clock tree gave identical files

@@ -405,9 +405,10 @@ def main():
         lef_files = [settings.get("tech_lef")] if settings.get("tech_lef") else []
         cell_lefs = settings.get("cell_lefs")
         memory_names = settings.get("memory_masters")
-        if not isinstance(cell_lefs, list) or not isinstance(memory_names, list) or "lef_dir" not in settings:
-            raise CheckError("the settings lack cell_lefs, memory_masters or lef_dir")
-        lef_files += cell_lefs + [os.path.join(settings["lef_dir"], f"{name}.lef") for name in memory_names]
+        memory_lefs = settings.get("memory_lefs")
+        if not isinstance(cell_lefs, list) or not isinstance(memory_names, list) or not isinstance(memory_lefs, list):
+            raise CheckError("the settings lack cell_lefs, memory_masters or memory_lefs")
+        lef_files += cell_lefs + memory_lefs
         masters = read_lefs(lef_files)
         layout = read_def(args.def_file)
         print(f"check_floorplan: {len(layout['cells'])} components, {len(layout['nets'])} nets, {len(layout['pins'])} signal pins")

@@ -21,6 +21,8 @@ def parse_args():
     parser.add_argument("--top", default="pisces_rsb", help="name of the top cell")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
                         help="ASAP7 platform folder")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="abstract read in place of the kit's file of the same name; repeat for each")
     parser.add_argument("--allow-empty", default=r"^fake(ram|regfile)_",
                         help="regular expression of cells that may have no layout")
     return parser.parse_args()
@@ -41,6 +43,11 @@ def main():
         "fakeregfile_64x64.lef",
         "fakeregfile_128x64.lef",
     )]
+    replacements = {os.path.basename(path): os.path.abspath(path) for path in args.lef}
+    unknown = set(replacements) - {os.path.basename(path) for path in lefs}
+    if unknown:
+        fail("no kit abstract to replace by " + ", ".join(sorted(unknown)))
+    lefs = [replacements.get(os.path.basename(path), path) for path in lefs]
     cell_gds = [os.path.join(gds_dir, name) for name in (
         "asap7sc7p5t_28_R_220121a.gds",
         "asap7sc7p5t_28_L_220121a.gds",
@@ -53,6 +60,8 @@ def main():
         fail("missing input " + ", ".join(missing))
     print(f"merge_gds: DEF {args.def_file}")
     print(f"merge_gds: technology {tech_file}")
+    for path in args.lef:
+        print(f"merge_gds: abstract {path} in place of the kit's")
 
     # read the DEF with the kit's layer map
     # The LEF paths are given whole, since the technology file counts its own

@@ -11,7 +11,7 @@ proc fail {message} {
 
 # read the layout
 puts "report_clock: reading $def_file"
-foreach path [concat [list $tech_lef $def_file $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef] $cell_lefs] {
+foreach path [concat [list $tech_lef $def_file $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef] $cell_lefs $memory_lefs] {
     if {![file readable $path]} {
         fail "cannot read $path"
     }
@@ -20,8 +20,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs [list $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]] {
     read_lef $lef
 }
-foreach master $memory_masters {
-    read_lef $lef_dir/$master.lef
+foreach lef $memory_lefs {
+    read_lef $lef
 }
 if {[catch {read_def $def_file} message]} {
     fail "cannot read $def_file: $message"

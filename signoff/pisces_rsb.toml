@@ -25,9 +25,13 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# The kit's abstract of this memory starts its M4 supply straps 24 nm past its
+# signal pins, which leaves no legal access to them. The layout is made with a
+# run-time copy whose straps start 96 nm in, as in fakeregfile_64x64.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lef = "build/kit/fakeregfile_128x64.lef"
 
 # Scan is stitched after placement
 [[inserted]]
