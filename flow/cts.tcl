@@ -73,7 +73,7 @@ dict for {memory pins} $memory_pins {
         set x [expr {double([$box xMax]) / $dbu + $macro_halo + 1.0}]
         set y $py
     }
-    set buffer [odb::dbInst_create $block $memory_master ${memory}_clock]
+    set buffer [odb::dbInst_create $block $memory_master ${memory}_clock_buffer]
     place_at $buffer $x $y
     set net [odb::dbNet_create $block ${memory}_clock]
     $net setSigType CLOCK

@@ -206,6 +206,7 @@ module rsb_ingress
         kept_index <= '0;
         symbol_first <= 1'b1;
       end else begin
+        in_drop <= 1'b0;
         kept_index <= kept + 13'd1;
       end
       if (kept_sample && body_end) begin
