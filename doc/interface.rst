@@ -224,7 +224,7 @@ Stream s has its registers at 0x100 + 0x20 s.
    * - 0x14
      - ``QUEUED``
      - read
-     - 2:0 symbols of the stream held in the buffer (started and not yet emitted or discarded)
+     - 2:0 descriptors of the stream held in the buffer: symbols started and not yet emitted, and discarded symbols still waiting behind an earlier symbol of the stream
 
 Prefix tables
 ~~~~~~~~~~~~~
