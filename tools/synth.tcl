@@ -38,7 +38,13 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 # build and write
-synthesize
+# The equivalence run sets SYNTH_STAGES for the inner stages that guide
+# eqcheck. They leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)]} {
+    synthesize -stages $::env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 report_results
 report_cell_usage
 write_netlist $netlist

@@ -16,3 +16,10 @@ SIM_CMD = $(POPPY) sim
 
 # equivalence: takes a job file
 EQUIV_CMD = $(EQCHECK) --config
+
+# gate-level simulation: the top, a file list and plusargs follow
+GATE_SIM_CMD = env POPPY=$(POPPY) tools/gate_sim.sh
+
+# equivalence of a netlist with the RTL: the netlist, a work folder and the
+# RTL files follow
+EQUIV_RUN_CMD = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
