@@ -223,5 +223,45 @@ xcheck: $(NETLIST)
 equiv: $(NETLIST)
 	$(EQUIV_RUN_CMD) $(NETLIST) $(BUILD)/equiv $(RTL)
 
+# model checking of the ownership rules, outside CI
+.PHONY: model ci signoff
+model:
+	scripts/run_models.sh
+
+# continuous integration
+# The functional checks run beside the flow. The routed layout is then held to
+# the listed misses by the sign-off's own placement, macro, grid, routing and
+# slack checks, and the placed layout to its constraints by the early run.
+SIGNOFF_CONFIG := signoff/pisces_rsb.toml
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_LAYOUT := placement,macros,grid,routing,slack
+
+ci:
+	@echo "ci: functional checks and the flow side by side"
+	@mkdir -p build
+	@( signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc ) & \
+	$(MAKE) final gds; flow_rc=$$?; \
+	wait; \
+	tail -25 build/ci_function.log; \
+	test $$flow_rc -eq 0 || { echo "ci: flow failed"; exit 1; }; \
+	test "$$(cat build/ci_function.rc)" -eq 0 || { echo "ci: functional checks failed"; exit 1; }
+	@echo "ci: early sign-off of the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/ci_early
+	@echo "ci: sign-off checks of the routed layout"
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j 8 --out build/signoff/ci_layout
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check_floorplan
+	@echo "ci: equivalence of the routed netlist with the RTL"
+	$(MAKE) equiv NETLIST=$(BUILD)/final.v
+	@echo "ci: every check passed"
+
+# full sign-off from a clean build, with the project's own checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final gds views
+	$(MAKE) scan_flush xcheck NETLIST=$(BUILD)/final.v
+	$(MAKE) report_clock report_utilization report_vt_mix
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
 clean:
 	rm -rf $(BUILD)
