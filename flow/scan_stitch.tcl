@@ -106,15 +106,31 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {[llength $core] < 2} {
         error "scan stitch: chain $chain has too few core flops to begin and end in the core domain"
     }
+    # A lockup latch may not follow a synchronizer's first stage, which must
+    # feed only its second stage. The APB run therefore ends on a flop that is
+    # no such stage, and is spliced in after a core flop that is no such stage.
     if {[llength $apb]} {
-        set best 1
+        set last [llength $apb]
+        while {[incr last -1] > 0} {
+            if {![string match *sync_stage1* [[lindex $apb $last 0] getName]]} {
+                break
+            }
+        }
+        set apb [concat [lreplace $apb $last $last] [list [lindex $apb $last]]]
+        set best ""
         set best_length ""
         for {set cut 1} {$cut < [llength $core]} {incr cut} {
+            if {[string match *sync_stage1* [[lindex $core $cut-1 0] getName]]} {
+                continue
+            }
             set length [expr {[distance [lindex $core $cut-1] [lindex $apb 0]] + [distance [lindex $apb end] [lindex $core $cut]]}]
             if {$best_length eq "" || $length < $best_length} {
                 set best $cut
                 set best_length $length
             }
+        }
+        if {$best eq ""} {
+            error "scan stitch: chain $chain has no core flop to splice the APB flops after"
         }
         set core [concat [lrange $core 0 $best-1] $apb [lrange $core $best end]]
     }

@@ -9,3 +9,8 @@ route_7,1046712,global_route,-25.0,-202.2,-22.5,4,,58669,,,coefficient memory re
 route_8,1046712,global_route,-25.0,-202.2,-22.5,2,,58669,,,full global route after the repair; 2 edges one track over at x = 116 um in the south row band of the west bank group among the output FIFO registers
 route_9,1046712,global_route,,,,1,,58669,,,clock gates of 64 or more registers moved among them and clusters of 40 within 60 um; setup +14.2 ps and hold +5.1 ps at the clock tree stage; one M2 edge one track over above bank 2 in the first global route
 route_10,1046712,route,10.3,0.0,4.1,0,0,58669,61.9,78247,M2 cut 0.25; no overflow before or after repair; 0 router DRC after 5 iterations; worst hold at FF; ECO found no violations and kept the layout; a rerun from the clock tree gave identical files
+route_11,a503ac3,global_route,,,,2,,58669,,,ingress fix; after repair two horizontal edges one track over at the south end of the memory column with M2 0.25 and M4 0.10; stopped
+route_12,a503ac3,global_route,,,,1,,58669,,,M2 0.20 and M4 0.05; one edge one track over in the south row band of the west bank group; stopped
+route_13,a503ac3,global_route,,,,1,,58669,,,M2 0.15; the same band, one edge, 0 edges short of tracks; stopped
+route_14,9dfee9d,route,25.0,0.0,3.3,1,0,58669,61.8,77763,up to two edges one track over allowed into detailed routing; 0 router DRC; ECO kept the layout; memory clock buffers renamed apart from their nets; layout of the first full sign-off after RTL fixes
+route_15,pending-commit,route,24.0,0.0,0.1,2,0,58669,,,scan stitch keeps lockup latches off synchronizer first stages; 0 router DRC; crossings and structure pass at sign-off

@@ -2,10 +2,14 @@
 include = "signoff/pisces_rsb.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which a trial layout may replace with -D build=...
+[vars]
+build = "build/pisces_rsb"
+
 [files]
-synth = "build/pisces_rsb/synth.v"
-def = "build/pisces_rsb/final.def"
-gds = "build/pisces_rsb/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Functional mode and scan shift
 [[mode]]
@@ -96,3 +100,36 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into two-flop reset synchronizers of its own domain; rst_n also into the APB domain's copy of the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.apb_req", "u_config.core_ack", "u_config.core_irq"]
+reason = "the request and acknowledge of the four-phase register handshake, and the interrupt level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.apb_addr_hold", "u_config.apb_wdata_hold", "u_config.apb_write_hold"]
+reason = "held in the APB domain while the request is up; the core loads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.core_rdata_hold", "u_config.core_error_hold"]
+reason = "held in the core while the acknowledge is up; the APB side reads them only after its synchronized acknowledge rises"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit word, which the interface document says are ignored"
