@@ -300,6 +300,7 @@ module rsb_scheduler
     end
   end
 
+  // collect unused settings
   logic unused_inputs;
 
   always_comb begin
@@ -710,6 +711,7 @@ module rsb_scheduler
       held_next[s] = held_count[s] + HELD_BITS'(desc_push[s]) - HELD_BITS'(release_head[s]);
 
       // Let a push win over a wr_done for the same slot, because such a wr_done belongs to an older, discarded symbol.
+      // A wr_done in the cycle of a discard may still mark the discarded entry, which is harmless because it is never staged or emitted.
       for (int q = 0; q < DESC_DEPTH; q++) begin
         complete_next[s][q] = push_hit[s][q] ? 1'b0 : complete[s][q] || body_hit[s][q];
         discarded_next[s][q] = (discarded[s][q] && !push_hit[s][q]) || discard_hit[s][q];
@@ -862,7 +864,9 @@ module rsb_scheduler
   // Block the staging bank only when staging can issue. An emission that is
   // running takes every lane slot, and blocking the bank through it would
   // hold one stream's writes for a whole symbol. The terms are all registers.
-  assign stage_may_go = stage_active && lane_free && !emit_start && !(emit_active && credit_available) && !stage_slot_dead[stage_stream];
+  // Leave out the dead-slot term to keep its multiplexer off the pop path,
+  // at the cost of one blocked cycle before a discarded staging stops.
+  assign stage_may_go = stage_active && lane_free && !emit_start && !(emit_active && credit_available);
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
