@@ -13,4 +13,4 @@ route_11,a503ac3,global_route,,,,2,,58669,,,ingress fix; after repair two horizo
 route_12,a503ac3,global_route,,,,1,,58669,,,M2 0.20 and M4 0.05; one edge one track over in the south row band of the west bank group; stopped
 route_13,a503ac3,global_route,,,,1,,58669,,,M2 0.15; the same band, one edge, 0 edges short of tracks; stopped
 route_14,9dfee9d,route,25.0,0.0,3.3,1,0,58669,61.8,77763,up to two edges one track over allowed into detailed routing; 0 router DRC; ECO kept the layout; memory clock buffers renamed apart from their nets; layout of the first full sign-off after RTL fixes
-route_15,52df6f8,route,24.0,0.0,0.1,2,0,58669,,,scan stitch keeps lockup latches off synchronizer first stages; 0 router DRC; crossings and structure pass at sign-off
+route_15,1744e69,route,24.0,0.0,0.1,2,0,58669,,,scan stitch keeps lockup latches off synchronizer first stages; 0 router DRC; crossings and structure pass at sign-off
