@@ -23,20 +23,45 @@ the abstract memory models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | see the sign-off table below | |
-| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | bench workload at d09f110 |
-| bench_latency_cycles | at most 28 | 23 | bench latency at d09f110 |
-| synthesized cells | planned 85,000, at most 170,000 | 61,363 | sign-off size check, layout of 7145e40 |
-| utilization (cells, taps and macros over core) | 62% | 61.9% | route_10 at 7145e40 |
-| router DRC markers | 0 | 0 | route_10 at 7145e40 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +25.0 ps at SS, hold WNS +3.3 ps at FF; sign-off slack check passes in both modes | route_14 at 9dfee9d, sign-off run of that layout |
+| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | bench workload, sign-off run at 1744e69 |
+| bench_latency_cycles | at most 28 | 23 | bench latency, sign-off run at 1744e69 |
+| synthesized cells | planned 85,000, at most 170,000 | 61,215 | sign-off size check, route_14 at 9dfee9d |
+| utilization (cells, taps and macros over core) | 62% | 61.8% | route_14 at 9dfee9d |
+| router DRC markers | 0 | 0 | route_14 at 9dfee9d and route_15 at 1744e69 |
 | clk skew at SS (own report) | 40 ps | 80.7 ps | route_10 at 7145e40 |
 | clk insertion at SS (own report) | 350 ps | 277.8 ps | route_10 at 7145e40 |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 2.0%, LVT 23.4%, RVT 74.6% (no recovery run yet) | route_10 at 7145e40 |
-| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush on the routed netlist |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 1.9%, LVT 28.1%, RVT 70.0% (no recovery run yet) | route_14 at 9dfee9d |
+| static IR drop per rail (estimate) | 3% | VDD 3.32%, VSS 4.57% | sign-off run of route_14 at 9dfee9d |
+| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush on the routed netlist of 7145e40 |
 
 ## What is closed and what is open
 
-The state is given at the end of this file, with the sign-off's verdict.
+The design is not signed off. The last whole sign-off run (`signoff run
+signoff/pisces_rsb.toml`, on the layout route_14 of commit 9dfee9d) passed
+lock, size, design, bench, coverage, equivalence with the synthesized netlist,
+the RTL check, placement, macros, grid, LVS, electrical, parasitics, slack in
+both modes at SS and FF, corners, clocks, the constraint checks and power. Its
+record is [runs/signoff_first.rst](runs/signoff_first.rst).
+
+Closed since that run, on the layout route_15 of commit 1744e69, and checked
+there with `--only`: the crossing and structure checks, which had failed on two
+scan lockup latches fed by synchronizer first stages and on unlisted crossings,
+and lock, design, bench, equivalence and the RTL check again.
+
+Open, each with its figure in `signoff/pending`:
+
+- static IR drop over the 3% limit at the staging memories (VDD 3.32%, VSS
+  4.57%, estimates on the abstract memory models);
+- the sign-off record file, which needs a whole run with `--record`;
+- clock skew at SS of 80.7 ps against the plan's 40 ps (own report);
+- RTL freeze and the outline at 62%, and the Vt recovery with TT leakage before
+  and after.
+
+Known weaknesses: the bench's model does not count a discarded descriptor that
+waits behind a held symbol, so `sync_discard` with `+seed=6` reports an overrun
+that the specification allows as a failure; two lanes are not simulated; the
+scan flush runs at zero delay.
 
 ## Building and testing
 
