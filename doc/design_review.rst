@@ -166,6 +166,39 @@ plan had to handle.
        copy always sees it. The core's previous-request register resets to 1, so a
        request that was already raised when the core left reset is never carried out.
      - ``reset_core``
+   * - R15. A waiting staging read blocked its bank against writes through a whole
+       emission
+     - Stream 2's prefix waits to be staged while another stream's 2,048-point symbol
+       is emitted. The scheduler keeps the staging bank blocked for writes throughout,
+       so a stream whose next word falls on that bank fills its write queue and
+       overruns (the workload run lost symbol 2 of two streams).
+     - high
+     - The bank is blocked only in cycles in which staging can issue.
+     - ``workload``, ``ready_random``
+   * - R16. A sync in a dropped prefix left the ingress counting dropped samples
+     - With W equal to the prefix of entry 0, a sync arrives while the ingress drops the
+       prefix of the next symbol. The sync sample is kept sample 0 and is pushed, but the
+       ingress goes on dropping, then pushes the same symbol again. The first descriptor
+       never leaves the queue and the stream stops.
+     - high
+     - A kept sample always ends the dropped part.
+     - ``sync_discard`` (rapid syncs at W equal to the prefix)
+   * - R17. A discarded symbol holds its descriptor until the symbols ahead of it leave
+     - A symbol waits for ``fft_ready`` and two symbols behind it are discarded by syncs.
+       Their descriptors still count towards the four, so the next start is refused as
+       an overrun, which the first wording of the specification did not allow.
+     - low
+     - The specification and ``QUEUED`` now count such descriptors. The bench's model
+       does not, so ``sync_discard`` with ``+seed=6`` still reports this allowed overrun
+       as a failure.
+     - ``desc_full``, listed as a bench weakness
+   * - R18. A scan lockup latch followed a synchronizer's first stage
+     - The scan stitching ended the APB run of a chain on ``u_config.u_ack_sync.sync_stage1``
+       and spliced it in after ``u_rst_core.sync_stage1``, so a lockup latch took the
+       output of a first stage, which must feed only its second stage.
+     - medium
+     - The APB run ends on, and is spliced in after, a flop that is no such stage.
+     - the sign-off's crossing check on route_15
 
 The pin counts and pitch on each edge, the far-bank read cycle, the bank address and
 write-data cycle, the port slack of the ingress and the output, the hold buffers in front
