@@ -57,10 +57,29 @@ mesh only through M5 straps of 0.12 um at a 2.7 um pitch. Wider straps over the
 memory column are the next change. The figures rest on the abstract memory
 models and are estimates.
 
-Not run or not finished
------------------------
+DRC and the end of the run
+--------------------------
 
-The second run was still in its DRC, mutant and routing checks when this record
-was written; the record file (runs/signoff.csv) needs a run with ``--record``.
+The second run ended::
+
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  drc          3 of 5 items passed
+            fail rule/M6.W.2: 152 of 'Max. vertical width of M6 : 640nm' at (256.96, 16.16) ...
+            fail rule/V6.S.1-2-3: 8310 of 'Min. spacing between V6 : 45nm' at (256.93, 15.70) ...
+    PASS  goals        2 of 2 items passed
+    ERROR record       runs/signoff.csv has no row for pisces_rsb
+    figures: ... synth_cells=61283 die_area_um2=61306 core_area_um2=58669 cell_area_um2=12944
+             power_mw=157.75 setup_slack_ns=0.017775 hold_slack_ns=0.003987 symbol_lane_cycles=4096
+    SIGNOFF FAIL pisces_rsb (not signed off): 24 passed; failed: structure, crossings, ir, drc, record
+
+The DRC markers lie where the power grid's M5 straps meet the M8 mesh, which the
+grid joins with via stacks through M6 and M7; the sign-off traces the V6
+markers to via arrays of the grid. That is a diagnosis by location, not yet
+confirmed, and the grid is the next change together with the IR drop. The
+deck ran on 128 of the die's 637 windows. The power figure (157.75 mW) rests on
+the abstract memory models and is an estimate.
+
 No whole run has been made on route_15; only crossings and structure there,
-and lock, design, bench, equivalence and the RTL check.
+and lock, design, bench, equivalence and the RTL check. The record file
+(runs/signoff.csv) needs a whole run with ``--record``.

@@ -38,10 +38,12 @@ the abstract memory models and are estimates.
 ## What is closed and what is open
 
 The design is not signed off. The last whole sign-off run (`signoff run
-signoff/pisces_rsb.toml`, on the layout route_14 of commit 9dfee9d) passed
-lock, size, design, bench, coverage, equivalence with the synthesized netlist,
-the RTL check, placement, macros, grid, LVS, electrical, parasitics, slack in
-both modes at SS and FF, corners, clocks, the constraint checks and power. Its
+signoff/pisces_rsb.toml`, on the layout route_14 of commit 9dfee9d) ended in
+SIGNOFF FAIL with 24 checks passed: lock, size, design, bench, coverage,
+mutants, gate simulation, equivalence with the synthesized netlist, the RTL
+check, placement, macros, grid, routing, LVS, electrical, parasitics, slack in
+both modes at SS and FF, corners, clocks, the constraint checks, power and the
+goals. It failed structure, crossings, IR drop, DRC and the record file. Its
 record is [runs/signoff_first.rst](runs/signoff_first.rst).
 
 Closed since that run, on the layout route_15 of commit 1744e69, and checked
@@ -53,6 +55,8 @@ Open, each with its figure in `signoff/pending`:
 
 - static IR drop over the 3% limit at the staging memories (VDD 3.32%, VSS
   4.57%, estimates on the abstract memory models);
+- DRC: 152 markers of M6.W.2 (maximum M6 width) and 8,310 of V6.S.1-2-3 (V6
+  spacing), at places that match the power grid's via stacks from M5 to M8;
 - the sign-off record file, which needs a whole run with `--record`;
 - clock skew at SS of 80.7 ps against the plan's 40 ps (own report);
 - RTL freeze and the outline at 62%, and the Vt recovery with TT leakage before
