@@ -74,11 +74,25 @@ set clock_layers M4-M7
 set supply_pin_layer M9
 
 # power grid
+# Widths are taken from the kit's width tables (M6 and M7 allow 0.288 and
+# 0.544 um; the rules cap M6 and M7 shapes at 0.64 um across).
 set rail_width 0.018
 set row_strap_width 0.12
 set row_strap_pitch 10.8
+set cross_strap_width 0.288
+set upper_strap_width 0.544
+set cross_strap_pitch 21.6
 set mesh_width 1.6
-set mesh_pitch 20.0
+set mesh_pitch 10.0
+set memory_strap_pitch 2.7
+set memory_upper_pitch 5.4
+set regfile_strap_pitch 1.35
+set regfile_cross_pitch 5.4
+set regfile_upper_pitch 2.7
+# Cut pitch of the grid's V6 arrays: 80 nm leaves 48 nm between 32 nm cuts,
+# over the 45 nm the rules ask for. M8 to M9 cuts stand 114 nm apart.
+set v6_cut_pitch 0.08
+set v8_cut_pitch 0.114
 
 # placement
 set place_density 0.68
