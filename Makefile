@@ -8,7 +8,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route eco final gds views route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
+.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route eco vt_recovery final gds views route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
 
 all: picture
 
@@ -141,10 +141,23 @@ $(STAMPS)/eco.hash: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.hash
 	$(call run_stage,eco,$(PNR_CMD) flow/eco.tcl)
 
+# threshold voltage recovery on the ECO's layout
+# Swaps logic cells to RVT where setup slack allows and reports the leakage
+# at TT before and after. VT_RECOVERY=0 skips it.
+VT_RECOVERY ?= 1
+vt_recovery: $(BUILD)/recovered.odb
+
+$(STAMPS)/vt_recovery.hash: flow/vt_recovery.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/eco.odb FORCE
+	$(stamp)
+
+$(BUILD)/recovered.odb $(BUILD)/recovered.def &: $(STAMPS)/vt_recovery.hash
+	$(call run_stage,vt_recovery,$(PNR_CMD) flow/vt_recovery.tcl)
+
 # final layout
-# final.odb and final.def are copies of the ECO's layout, or of the routed
-# one with ECO=0. The GDS, the views, the checks and sign-off read them.
-LAYOUT := $(if $(filter 1,$(ECO)),eco,routed)
+# final.odb and final.def are copies of the recovered layout, of the ECO's
+# with VT_RECOVERY=0, or of the routed one with ECO=0. The GDS, the views,
+# the checks and sign-off read them.
+LAYOUT := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(VT_RECOVERY)),recovered,eco),routed)
 LAYOUT_ODB := $(BUILD)/final.odb
 LAYOUT_DEF := $(BUILD)/final.def
 final: $(LAYOUT_DEF)
@@ -184,8 +197,8 @@ report_clock: $(LAYOUT_DEF) $(REGFILE_LEF)
 report_utilization: $(LAYOUT_DEF) $(REGFILE_LEF)
 	python3 scripts/report_utilization.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(LEF_FILES))
 
-# Add VT_FLAGS=--check once the recovery step has run, which turns the
-# report into a check.
+# The recovery step has run on the final layout, so the report is a check.
+VT_FLAGS ?= --check
 report_vt_mix: $(LAYOUT_DEF)
 	python3 scripts/report_vt_mix.py --def $(LAYOUT_DEF) $(VT_FLAGS)
 
@@ -200,8 +213,8 @@ early: $(BUILD)/placed.def
 	signoff run signoff/pisces_rsb.toml --early $(BUILD)/placed.def
 
 # floorplan and scan targets
-# Add CHECK_FLAGS=--frozen once the outline is frozen, which turns the
-# utilization report into a check.
+# The outline is frozen, so utilization is held to its target.
+CHECK_FLAGS ?= --frozen
 check_floorplan: $(BUILD)/placed.def $(REGFILE_LEF)
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl $(CHECK_FLAGS)
 
