@@ -3,11 +3,11 @@ Pisces-RSB integration notes
 
 ``pisces_rsb`` is a hard macro on ASAP7 that buffers four receive streams between the
 digital front end and the FFT engine. The modem carries two instances, one for each pair
-of receive antennas. The block is a 4:1 strip of about 485 um by 121 um (an estimate
-until the outline is fixed at RTL freeze). You place it with its long north edge against
-the front end and its long south edge against the FFT engine, so that the ingress and
-emission pins meet their neighbours over short wires. What the block does at its ports
-and registers is given in the interface document (Pisces-RSB interface), and its
+of receive antennas. The block is a 4:1 strip of 480.816 um by 123.120 um (59,198 um2),
+fixed with the RTL at freeze. You place it with its long north edge against the front
+end and its long south edge against the FFT engine, so that the ingress and emission
+pins meet their neighbours over short wires. What the block does at its ports and
+registers is given in the interface document (Pisces-RSB interface), and its
 internal design in the specification (Pisces-RSB specification).
 
 Clocks
@@ -69,8 +69,8 @@ Pins
 ----
 
 The pins are placed by edge as below. The ``clk`` pin sits in the upper part of the west
-edge, level with the row band above the banks (about 103 um to 121 um above the south
-edge in the first outline), because the clock trunk runs east in that band.
+edge, level with the row band above the banks (103.4 um to 121.0 um above the die's south
+edge), because the clock trunk runs east in that band.
 
 .. list-table::
    :header-rows: 1

@@ -41,14 +41,16 @@ proc corner_libs {corner} {
 set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 
 # outline
-# The core is a 4:1 strip sized for 62% utilization with the memories. The
-# die adds a margin of eight rows, which is also 40 sites.
+# Frozen with the RTL. The core holds the placed cells, taps and memories of
+# the last layout on the first outline (35,093.7 um2, route_15) at 62%
+# utilization, as a 4:1 strip of whole rows and sites: 476.496 x 118.800 um
+# (440 rows). The die adds a margin of eight rows, which is also 40 sites.
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set core_margin 2.16
-set core_width 485.028
-set core_height 120.96
+set core_width 476.496
+set core_height 118.8
 set utilization_target 0.62
 
 # floorplan
