@@ -269,12 +269,16 @@ ci:
 	@echo "ci: every check passed"
 
 # full sign-off from a clean build, with the project's own checks
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final gds views
-	$(MAKE) scan_flush xcheck NETLIST=$(BUILD)/final.v
-	$(MAKE) report_clock report_utilization report_vt_mix
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	@status=0; \
+	$(MAKE) -k scan_flush xcheck NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
