@@ -22,9 +22,12 @@ set hold_slack [worst_slack -min]
 set limit_count [sta::max_slew_violation_count]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew violations" $setup_slack $hold_slack $limit_count]
 
-# An ECO runs only where violations remain. Without any, the routed layout
-# is saved unchanged under the ECO name.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_count == 0} {
+# An ECO runs only where violations remain or hold has less than its kept
+# margin. Otherwise the routed layout is saved unchanged under the ECO name.
+# Hold inside a block reads a few picoseconds worse in a flat timing run of
+# the chip than alone, so the block keeps 5 ps at every corner.
+set hold_keep 5.0
+if {$setup_slack >= 0 && $hold_slack >= $hold_keep && $limit_count == 0} {
     puts "eco: no violations, layout unchanged"
     write_db $build_dir/eco.odb
     write_def $build_dir/eco.def
@@ -42,7 +45,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin [expr {$hold_keep + 2}]
 
 # place new and resized cells only
 # Every other cell is locked around the legalizer and freed again after it.

@@ -186,9 +186,10 @@ puts [format "vt_recovery: after, TT leakage %.3f uW in logic cells, %.3f uW wit
 puts [format "vt_recovery: %d cells to RVT (%d tried and returned), logic-cell leakage at TT %.1f%% lower" \
     $swapped $returned [expr {100.0 * (1.0 - $cells_after / $cells_before)}]]
 
-# The recovery must give up neither setup nor hold in the functional mode.
+# The recovery must give up neither setup nor hold in the functional mode,
+# and hold keeps the ECO's margin of 5 ps where it had it.
 set setup_floor [expr {min($setup_before, 0.0)}]
-set hold_floor [expr {min($hold_before, 0.0)}]
+set hold_floor [expr {min($hold_before, 5.0)}]
 if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
     error [format "vt_recovery: timing lost, setup %.1f ps (floor %.1f), hold %.1f ps (floor %.1f)" \
         $setup_after $setup_floor $hold_after $hold_floor]
