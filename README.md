@@ -18,54 +18,81 @@ facing pairs on either side of the centre.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Power and IR drop rest on
-the abstract memory models and are estimates.
+The RTL is frozen as it stands at commit 1744e69, and the outline with it.
+The core is 476.496 x 118.800 um (56,607.7 um2) and the die 480.816 x
+123.120 um (59,198.1 um2), a 4:1 strip sized for 62% utilization from the
+placed cells, taps and memories. The specification's floorplan section gives
+the derivation.
+
+Figures come from the layout route_17, built by `make final gds views` at
+commit 130e55b, and from the whole sign-off run of that layout at commit
+19c6f3e, unless the last column says otherwise. Power and IR drop rest on the
+abstract memory models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +25.0 ps at SS, hold WNS +3.3 ps at FF; sign-off slack check passes in both modes | route_14 at 9dfee9d, sign-off run of that layout |
-| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | bench workload, sign-off run at 1744e69 |
-| bench_latency_cycles | at most 28 | 23 | bench latency, sign-off run at 1744e69 |
-| synthesized cells | planned 85,000, at most 170,000 | 61,215 | sign-off size check, route_14 at 9dfee9d |
-| utilization (cells, taps and macros over core) | 62% | 61.8% | route_14 at 9dfee9d |
-| router DRC markers | 0 | 0 | route_14 at 9dfee9d and route_15 at 1744e69 |
-| clk skew at SS (own report) | 40 ps | 80.7 ps | route_10 at 7145e40 |
-| clk insertion at SS (own report) | 350 ps | 277.8 ps | route_10 at 7145e40 |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 1.9%, LVT 28.1%, RVT 70.0% (no recovery run yet) | route_14 at 9dfee9d |
-| static IR drop per rail (estimate) | 3% | VDD 3.32%, VSS 4.57% | sign-off run of route_14 at 9dfee9d |
-| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush on the routed netlist of 7145e40 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +9.8 ps at SS, hold WNS +8.8 ps at FF, both modes; flow +12.2 ps and +9.7 ps | sign-off slack check, both modes, SS, TT and FF |
+| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | sign-off bench and goals |
+| bench_latency_cycles | at most 28 | 23 | sign-off bench and goals |
+| synthesized cells | planned 85,000, at most 170,000 | 61,215 | sign-off size check |
+| utilization (cells, taps and macros over the core) | 62% at freeze | 62.0% placed, 64.4% after routing | floorplan check and utilization report |
+| die area | | 59,198.1 um2 (480.816 x 123.120 um) | sign-off figures |
+| router DRC markers | 0 | 0 | route and ECO stages, sign-off routing check |
+| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules (128 of 637 windows) | sign-off drc check |
+| static IR drop per rail (estimate) | 3% | VDD 1.83%, VSS 1.67% | sign-off ir check |
+| power on the workload at TT (estimate) | | 157.9 mW, of which 147.5 mW in the memories | sign-off power check |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 2.0%, LVT 13.2%, RVT 84.8% | Vt mix report |
+| TT leakage of the logic cells, before and after recovery | | 138.5 uW and 129.4 uW (-6.6%) | Vt recovery stage |
+| clk skew at SS (own report, no derate) | 40 ps | 71.0 ps | clock report |
+| clk insertion at SS (own report) | 350 ps | 459.4 ps | clock report |
+| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | sign-off coverage check |
+| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush on the final netlist |
 
 ## What is closed and what is open
 
-The design is not signed off. The last whole sign-off run (`signoff run
-signoff/pisces_rsb.toml`, on the layout route_14 of commit 9dfee9d) ended in
-SIGNOFF FAIL with 24 checks passed: lock, size, design, bench, coverage,
-mutants, gate simulation, equivalence with the synthesized netlist, the RTL
-check, placement, macros, grid, routing, LVS, electrical, parasitics, slack in
-both modes at SS and FF, corners, clocks, the constraint checks, power and the
-goals. It failed structure, crossings, IR drop, DRC and the record file. Its
-record is [runs/signoff_first.rst](runs/signoff_first.rst).
+The whole sign-off run of route_17 (`signoff run signoff/pisces_rsb.toml
+-j 6 --record`, repository at 19c6f3e) ended in **SIGNOFF PASS**, with 28
+checks passed and frozen, antenna, rebuilt, levels, faults and record not
+applicable. Its record is [runs/signoff_frozen.rst](runs/signoff_frozen.rst)
+and its figures are in [runs/signoff.csv](runs/signoff.csv). The sign-off does
+not judge the clock tree's skew and insertion, and the project's clock report
+still misses the specification's targets for both, so `make signoff` fails on
+that report and the block is not signed off in full.
 
-Closed since that run, on the layout route_15 of commit 1744e69, and checked
-there with `--only`: the crossing and structure checks, which had failed on two
-scan lockup latches fed by synchronizer first stages and on unlisted crossings,
-and lock, design, bench, equivalence and the RTL check again.
+Closed with this layout: the power grid's DRC misses (M6.W.2 and V6.S.1-2-3,
+from via stacks between the M5 straps and the M8 mesh) and the IR drop at the
+staging memories, by a grid with straps of its own on every layer and a mesh
+at 10 um; the RTL freeze and the outline at 62%; the Vt recovery with the TT
+leakage before and after from the same routed database; hold margin, which
+the routed-layout ECO now keeps at 5 ps or more at every corner. The records
+are [runs/route_frozen.rst](runs/route_frozen.rst) and
+[runs/signoff_frozen.rst](runs/signoff_frozen.rst).
 
 Open, each with its figure in `signoff/pending`:
 
-- static IR drop over the 3% limit at the staging memories (VDD 3.32%, VSS
-  4.57%, estimates on the abstract memory models);
-- DRC: 152 markers of M6.W.2 (maximum M6 width) and 8,310 of V6.S.1-2-3 (V6
-  spacing), at places that match the power grid's via stacks from M5 to M8;
-- the sign-off record file, which needs a whole run with `--record`;
-- clock skew at SS of 80.7 ps against the plan's 40 ps (own report);
-- RTL freeze and the outline at 62%, and the Vt recovery with TT leakage before
-  and after.
+- clock skew at SS of 71.0 ps against the specification's 40 ps, and
+  insertion of 459.4 ps against its 350 ps (own report). The trunk from the
+  west `clk` pin to the root takes 157 ps, the root tree has about seven
+  levels to the clock gates, and the wide output FIFO gates drive trees of up
+  to four levels, whose registers arrive last.
 
-Known weaknesses: the bench's model does not count a discarded descriptor that
-waits behind a held symbol, so `sync_discard` with `+seed=6` reports an overrun
-that the specification allows as a failure; two lanes are not simulated; the
-scan flush runs at zero delay.
+Known weaknesses:
+
+- The clock network's SLVT buffers hold most of the logic cells' leakage
+  (107.9 uW of 129.4 uW at TT); the recovery leaves them alone so that the
+  tree does not move.
+- The bench holds back a sample in the rare window where the ports cannot
+  show whether a stream's oldest symbol has released its descriptor. No run
+  that was made (all 12 runs with seeds 1 to 8, `sync_discard` with seeds 9
+  to 48) needed it, so that path is not exercised.
+- Two lanes are simulated only outside the sign-off (`+define+RSB_LANES=2`,
+  see [tb/README.rst](tb/README.rst)). All 12 runs passed at two lanes with
+  seeds 1 and 2 when the lane count was still a bench parameter; with the
+  macro, only `latency`, `desc_full` and `workload` were run again there.
+- The scan flush runs at zero delay.
+- Equivalence in the own check uses the checker's don't-care for unknown
+  values, because the output FIFO (20 entries) is read with a 5-bit pointer.
+- The sign-off's DRC runs on 128 of the die's 637 windows, drawn at random.
 
 ## Building and testing
 
@@ -87,8 +114,8 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make final gds views` | the flow from synthesis to the routed layout, its GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make signoff` | a clean rebuild, the project's own netlist and layout checks, and the whole sign-off |
+| `make final gds views` | the flow from synthesis to the routed layout (ECO and Vt recovery included), its GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
+| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, clock, utilization, Vt mix, floorplan and scan), and the whole sign-off |
 | `make model` | the Murphi models of the buffer's ownership rules (outside CI) |
 | `make scan_flush xcheck equiv NETLIST=build/pisces_rsb/final.v` | the scan flush, the reset X check and equivalence of one netlist |
 
