@@ -48,3 +48,12 @@ specification's targets. The project's clock report does, and fails on route_17 
 ``signoff/pending``. The other own checks pass on route_17: the scan flush of all 12
 chains, the reset X check, equivalence of the final netlist with the RTL, utilization
 (64.4%), the Vt mix (SLVT 2.0%, LVT 13.2%, RVT 84.8%) and the floorplan and scan check.
+
+A third whole run came from ``make signoff`` on a clean build folder at commit 0f7d31c. The
+flow rebuilt route_17 with the same figures, and the run ended in ``SIGNOFF PASS
+pisces_rsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+record check passing against runs/signoff.csv. The target then failed only on the clock
+report::
+
+    report_clock: FAIL: clk skew 71.0 ps at SS is over 40 ps
+    report_clock: FAIL: clk insertion 459.4 ps at SS is over 350 ps
