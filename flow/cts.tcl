@@ -88,63 +88,76 @@ dict for {memory pins} $memory_pins {
 puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
 
 # lay the trunk from the clk pin to the root
-# The trunk runs east in the row band above the banks, level with the clk
-# pin, with a buffer every quarter of the way to the middle of the centre,
-# and then drops to the root buffer in the middle of the strip.
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+# One buffer a third of the way along takes the clock east in the row band
+# above the banks, level with the clk pin, to the root over the middle of the
+# core. Each trunk stage costs about 25 ps at SS, so the trunk has no more
+# stages than the wire needs.
+set tree_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set trunk_y [expr {$core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height}]
-set centre_west [expr {double([[[$block findInst u_banks.u_bank_7.u_mem] getBBox] xMax]) / $dbu}]
-set centre_east [expr {double([[[$block findInst u_banks.u_bank_8.u_mem] getBBox] xMin]) / $dbu}]
-set root_x [expr {($centre_west + $centre_east) / 2}]
-set root_y [expr {$core_y0 + floor(($core_y1 - $core_y0) / 2 / $row_height) * $row_height}]
-set trunk_step [expr {$root_x / 4}]
-puts [format "cts: trunk at y %.2f um, buffers every %.1f um, root at %.1f %.1f um" $trunk_y $trunk_step $root_x $root_y]
-if {$trunk_step < 60 || $trunk_step > 80} {
-    error "cts: trunk buffer spacing of $trunk_step um is outside 60 to 80 um"
+set core_width [expr {$core_x1 - $core_x0}]
+set root_x [expr {$core_x0 + $core_width / 2}]
+puts [format "cts: trunk and top tree at y %.2f um, root at %.1f um" $trunk_y $root_x]
+
+proc add_tree_buffer {master name x y input_net} {
+    global block dbu
+    set buffer [odb::dbInst_create $block $master $name]
+    place_at $buffer [expr {$x - 0.5 * [$master getWidth] / $dbu}] $y
+    [$buffer findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
 }
 
-set trunk_nets [list $clock_net]
-set driver_net $clock_net
 set loads [$clock_net getITerms]
-for {set index 0} {$index < 5} {incr index} {
-    if {$index < 4} {
-        set name clock_trunk_$index
-        set x [expr {($index + 1) * $trunk_step}]
-        set y $trunk_y
-    } else {
-        set name clock_root
-        set x $root_x
-        set y $root_y
-    }
-    set buffer [odb::dbInst_create $block $trunk_master $name]
-    place_at $buffer [expr {$x - 0.5 * [$trunk_master getWidth] / $dbu}] $y
-    [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block ${name}_out]
-    $driver_net setSigType CLOCK
-    [$buffer findITerm Y] connect $driver_net
-    lappend trunk_nets $driver_net
-    lappend trunk_buffers $buffer
-}
-set root_net $driver_net
-set trunk_nets [lrange $trunk_nets 0 end-1]
-foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $root_net
-}
+set trunk_buffer [add_tree_buffer $trunk_master clock_trunk_0 [expr {$core_x0 + $core_width / 6}] $trunk_y $clock_net]
+set root [add_tree_buffer $tree_master clock_root $root_x $trunk_y [[$trunk_buffer findITerm Y] getNet]]
+set trunk_buffers [list $trunk_buffer $root]
+set trunk_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet]]
 
-# rule the trunk
-# The trunk nets get double width and spacing and stay on M6, except for the
-# drop to the root, which needs the vertical M7.
+# build the top tree
+# A binary H-tree along the same row band splits the core into eight columns
+# of equal width. Every tap sits at the middle of its column with the same
+# wire length and the same three stages from the root.
+set tree_levels 3
+set parents [list $root]
+for {set level 1} {$level <= $tree_levels} {incr level} {
+    set children {}
+    set spacing [expr {$core_width / pow(2, $level + 1)}]
+    foreach parent $parents {
+        lassign [inst_centre $parent] parent_x
+        foreach side {-1 1} {
+            set index [llength $children]
+            set name [expr {$level == $tree_levels ? "clock_tap_$index" : "clock_h${level}_$index"}]
+            lappend children [add_tree_buffer $tree_master $name [expr {$parent_x + $side * $spacing}] $trunk_y [[$parent findITerm Y] getNet]]
+        }
+        lappend trunk_nets [[$parent findITerm Y] getNet]
+    }
+    set trunk_buffers [concat $trunk_buffers $children]
+    set parents $children
+}
+set taps $parents
+set tap_width [expr {$core_width / [llength $taps]}]
+
+# hang every sink on the tap of its column
+foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x
+    set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_x0) / $tap_width)))}]
+    $iterm disconnect
+    $iterm connect [[[lindex $taps $column] findITerm Y] getNet]
+}
+set tap_nets [lmap tap $taps {[$tap findITerm Y] getNet}]
+puts "cts: [llength $trunk_buffers] trunk and top tree buffers, [llength $taps] taps [format %.1f $tap_width] um apart"
+
+# rule the trunk and the top tree
+# Their nets get double width and spacing and stay on M6 along the band.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    if {$net eq [lindex $trunk_nets end]} {
-        set_net_routing -layers M6-M7 [get_nets [$net getName]]
-    } else {
-        set_net_routing -layers M6 [get_nets [$net getName]]
-    }
+    set_net_routing -layers M6 [get_nets [$net getName]]
 }
 
 # keep the hand-placed buffers through tree building and repair
@@ -200,7 +213,7 @@ foreach name [lsort -unique $port_registers] {
         continue
     }
     set net [$clock_pin getNet]
-    if {$net eq $root_net} {
+    if {$net in $tap_nets} {
         dict set branch_sinks $clock_pin 1
         continue
     }
@@ -221,9 +234,11 @@ foreach iterm $branch_sinks {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
 }
-set branch [odb::dbInst_create $block $trunk_master clock_port_branch]
-place_at $branch [expr {$sum_x / [llength $branch_sinks]}] [expr {$sum_y / [llength $branch_sinks]}]
-[$branch findITerm A] connect $root_net
+set branch_x [expr {$sum_x / [llength $branch_sinks]}]
+set branch [odb::dbInst_create $block $tree_master clock_port_branch]
+place_at $branch $branch_x [expr {$sum_y / [llength $branch_sinks]}]
+set column [expr {min([llength $taps] - 1, max(0, int(($branch_x - $core_x0) / $tap_width)))}]
+[$branch findITerm A] connect [lindex $tap_nets $column]
 set branch_net [odb::dbNet_create $block clock_port_branch_out]
 $branch_net setSigType CLOCK
 [$branch findITerm Y] connect $branch_net
@@ -237,28 +252,26 @@ puts "cts: [llength [lsort -unique $port_registers]] port registers, [llength $b
 detailed_placement
 
 # list the nets that get a tree
-# The trunk is left out, so it is not buffered again. Every gated net is
-# listed, since the builder gives a net behind a clock gate a tree only then.
-set tree_nets [list $root_net $branch_net $apb_clock_net]
+# The trunk and the top tree are left out, so they are not buffered again.
+# Every gated net is listed, since the builder gives a net behind a clock
+# gate a tree only then.
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet]
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-puts "cts: [llength $tree_nets] nets get a tree"
+set tap_names [lmap net $tap_nets {$net getName}]
+puts "cts: [expr {[llength $gated_nets] + [llength $tap_names] + 2}] nets get a tree"
 
 # build the tree from the leaves up
 # The builder balances a net only against the time already built behind its
 # sinks, so the gated nets get their trees first, then the port branch, and
-# last the root net and pclk. Trunk and branch buffers are SLVT and the
-# cluster and leaf buffers LVT, as the insertion delay budget needs. Clusters
-# of up to 40 registers within 60 um build most trees of the wide gated
-# groups with two or three levels in place of three or four, and took 5 ps
-# more off the skew with the gates moved.
+# last the taps and pclk. Below the hand-placed buffers every clock buffer is
+# LVT, which keeps the tree's leakage down. Clusters of up to 40 registers
+# within 60 um build the wide gated groups with two or three levels.
 set leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cluster_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set branch_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set gated_nets [lmap net [lrange $tree_nets 3 end] {$net getName}]
 clock_tree_synthesis -clk_nets $gated_nets \
     -buf_list $leaf_buffers \
     -sink_clustering_buffer $cluster_buffers \
@@ -268,14 +281,14 @@ clock_tree_synthesis -clk_nets $gated_nets \
     -max_sink_slew 70 \
     -apply_ndr none
 clock_tree_synthesis -clk_nets [list [$branch_net getName]] \
-    -buf_list $branch_buffers \
+    -buf_list $cluster_buffers \
     -max_skew 30 \
     -max_sink_slew 70 \
     -apply_ndr none
-clock_tree_synthesis -clk_nets [list [$root_net getName] [$apb_clock_net getName]] \
-    -root_buf BUFx16f_ASAP7_75t_SL \
-    -tree_buf $branch_buffers \
-    -buf_list [concat $leaf_buffers $branch_buffers] \
+clock_tree_synthesis -clk_nets [concat $tap_names [list [$apb_clock_net getName]]] \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -tree_buf $cluster_buffers \
+    -buf_list $leaf_buffers \
     -sink_clustering_buffer $leaf_buffers \
     -max_skew 30 \
     -max_sink_slew 70 \
@@ -284,6 +297,7 @@ report_cts
 
 # legalize the tree
 detailed_placement
+write_db $build_dir/tree.odb
 
 # time the built tree
 # The constraints are read again once the tree stands, so that the port
@@ -371,3 +385,4 @@ report_design_area
 
 # save
 write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

@@ -56,14 +56,16 @@ if {$routed} {
     read_spef $spef_file
     puts "report_clock: parasitics extracted from the routed wires and read back from $spef_file"
 } else {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    puts "report_clock: no routed wires, parasitics estimated from the placement"
+    puts "report_clock: no routed wires, parasitics estimated from the placement with clock wires as M5"
 }
 
 # report skew and insertion per clock and corner
-# The timer's latency report covers the register clock pins and the
-# memories' clock pins. Its earliest and latest rising arrivals give the
-# insertion delay and the skew of the tree.
+# The sinks are every register clock pin and the memories' clock pins. The
+# timer's latency report gives their earliest and latest rising arrivals from
+# the clock port, without derates, so insertion is the latest arrival and
+# skew its spread over all sinks of the clock.
 proc rising_latency {clock corner} {
     with_output_to_variable text [list report_clock_latency -clocks $clock -scenes $corner -digits 2]
     set rise [lindex [regexp -inline {rise -> rise(.*?)(fall -> fall|$)} $text] 1]
@@ -80,6 +82,7 @@ proc rising_latency {clock corner} {
 set skew_limit 40.0
 set insertion_limit 350.0
 set failures {}
+puts "report_clock: rising arrivals at every register and memory clock pin, no derates"
 foreach corner {ss tt ff} {
     foreach clock {clk pclk} {
         set found [rising_latency $clock $corner]
@@ -100,6 +103,61 @@ foreach corner {ss tt ff} {
         }
     }
 }
+
+# report the clock network's cells, slew and leakage
+# The network is every buffer, inverter and clock gate that a clock net
+# drives through. Its leakage is read at TT, the corner of the power figures.
+set network_cells {}
+set nets [list [[ord::get_db_block] findBTerm clk] [[ord::get_db_block] findBTerm pclk]]
+set nets [lmap bterm $nets {$bterm getNet}]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|ICG)} $master] || [[$iterm getMTerm] getName] ni {A CLK}} {
+                continue
+            }
+            dict incr network_cells $master
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+            }
+        }
+    }
+    set nets $next
+}
+set vt_counts {}
+set total 0
+dict for {master count} $network_cells {
+    regexp {_(SL|L|R)$} $master -> vt
+    dict incr vt_counts $vt $count
+    incr total $count
+}
+puts "report_clock: clock network of $total cells, [join [lmap {vt count} $vt_counts {format "%s %d" [dict get {SL SLVT L LVT R RVT} $vt] $count}] {, }]"
+
+set worst_slew 0.0
+foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst_slew} {
+        set worst_slew $slew
+    }
+}
+puts [format "report_clock: worst clock slew at SS %.1f ps at a register or memory clock pin" $worst_slew]
+
+with_output_to_variable power_text {report_power -corner tt}
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching clock_leakage]} {
+    fail "no clock row in the power report at TT"
+}
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching total_leakage]} {
+    fail "no total row in the power report at TT"
+}
+puts [format "report_clock: leakage at TT %.1f uW in the clock network of %.1f uW in all cells, memories included" \
+    [expr {$clock_leakage * 1e6}] [expr {$total_leakage * 1e6}]]
 
 foreach failure $failures {
     puts "report_clock: FAIL: $failure"
