@@ -176,13 +176,41 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: scripts/merge_gds.py $(LAYOUT_DEF) $(REGFILE_LEF)
 	$(call run_stage,gds,$$PYTHON_EXE scripts/merge_gds.py --def $(LAYOUT_DEF) --lef $(REGFILE_LEF) --output $@)
 
-# hand-off views, one router session per corner
-views: $(BUILD)/views/pisces_rsb_ff.lib
+# hand-off views
+# One router session a corner writes that corner's parasitics and timing
+# model, since a session with several corners gives the fast model the slow
+# corner's clock-to-output. The SS session also writes the abstract and the
+# netlists. Each mode's constraints are then resolved with all three corners
+# loaded, and the project's scripts add what the writers leave out.
+VIEWS := $(BUILD)/views
+TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+LAYOUT_GDS := $(BUILD)/final.gds
+VIEW_FILES := $(addprefix $(VIEWS)/pisces_rsb,.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _vt_mix.rpt)
+BUILT_FILES := $(addprefix $(VIEWS)/pisces_rsb,.v _pg.v _ss.spef _tt.spef _ff.spef)
+VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings.tcl scripts/view_sdc.tcl scripts/lef_fields.py \
+	scripts/lib_fields.py scripts/standalone_sdc.py scripts/report_vt_mix.py
 
-$(BUILD)/views/pisces_rsb_ff.lib: flow/views.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_ODB)
+views: $(VIEW_FILES)
+
+$(VIEW_FILES) $(BUILT_FILES) &: $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(LAYOUT_ODB) $(LAYOUT_DEF)
 	$(call run_stage,views_ss,VIEW_CORNER=SS LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
 	$(call run_stage,views_tt,VIEW_CORNER=TT LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
 	$(call run_stage,views_ff,VIEW_CORNER=FF LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
+	$(call run_stage,views_func,VIEW_MODE=func LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) scripts/view_sdc.tcl)
+	$(call run_stage,views_shift,VIEW_MODE=shift LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) scripts/view_sdc.tcl)
+	$(call run_stage,views_lef,python3 scripts/lef_fields.py --input $(VIEWS)/raw/pisces_rsb.lef --tech $(TECH_LEF) \
+		--output $(VIEWS)/pisces_rsb.lef)
+	$(call run_stage,views_lib_ss,python3 scripts/lib_fields.py --corner SS --input $(VIEWS)/raw/pisces_rsb_ss.lib \
+		--power $(VIEWS)/raw/power_ss.json --sdc $(VIEWS)/raw/model.sdc --lef $(VIEWS)/pisces_rsb.lef --output $(VIEWS)/pisces_rsb_ss.lib)
+	$(call run_stage,views_lib_tt,python3 scripts/lib_fields.py --corner TT --input $(VIEWS)/raw/pisces_rsb_tt.lib \
+		--power $(VIEWS)/raw/power_tt.json --sdc $(VIEWS)/raw/model.sdc --lef $(VIEWS)/pisces_rsb.lef --output $(VIEWS)/pisces_rsb_tt.lib)
+	$(call run_stage,views_lib_ff,python3 scripts/lib_fields.py --corner FF --input $(VIEWS)/raw/pisces_rsb_ff.lib \
+		--power $(VIEWS)/raw/power_ff.json --sdc $(VIEWS)/raw/model.sdc --lef $(VIEWS)/pisces_rsb.lef --output $(VIEWS)/pisces_rsb_ff.lib)
+	$(call run_stage,views_sdc_func,python3 scripts/standalone_sdc.py --mode func --case scan_en=0 \
+		--input $(VIEWS)/raw/func.sdc --arrivals $(VIEWS)/raw/func_arrivals.txt --output $(VIEWS)/pisces_rsb_func.sdc)
+	$(call run_stage,views_sdc_shift,python3 scripts/standalone_sdc.py --mode shift --case scan_en=1 \
+		--input $(VIEWS)/raw/shift.sdc --arrivals $(VIEWS)/raw/shift_arrivals.txt --output $(VIEWS)/pisces_rsb_shift.sdc)
+	python3 scripts/report_vt_mix.py --def $(LAYOUT_DEF) > $(VIEWS)/pisces_rsb_vt_mix.rpt
 
 # routed layout picture
 route_picture: runs/routed.png
