@@ -189,6 +189,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/pisces_rsb,.lef _ss.lib _tt.lib _ff.lib _func
 BUILT_FILES := $(addprefix $(VIEWS)/pisces_rsb,.v _pg.v _ss.spef _tt.spef _ff.spef)
 VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings.tcl scripts/view_sdc.tcl scripts/lef_fields.py \
 	scripts/lib_fields.py scripts/standalone_sdc.py scripts/report_vt_mix.py
+.PHONY: check_views
 
 views: $(VIEW_FILES)
 
@@ -211,6 +212,10 @@ $(VIEW_FILES) $(BUILT_FILES) &: $(VIEW_SCRIPTS) constraints/func.sdc constraints
 	$(call run_stage,views_sdc_shift,python3 scripts/standalone_sdc.py --mode shift --case scan_en=1 \
 		--input $(VIEWS)/raw/shift.sdc --arrivals $(VIEWS)/raw/shift_arrivals.txt --output $(VIEWS)/pisces_rsb_shift.sdc)
 	python3 scripts/report_vt_mix.py --def $(LAYOUT_DEF) > $(VIEWS)/pisces_rsb_vt_mix.rpt
+
+# check of the views against each other and the layout
+check_views: $(VIEW_FILES) $(BUILT_FILES) $(LAYOUT_GDS)
+	$$PYTHON_EXE scripts/check_views.py --views $(VIEWS) --gds $(LAYOUT_GDS) --work $(BUILD)/check_views
 
 # routed layout picture
 route_picture: runs/routed.png
@@ -304,7 +309,7 @@ signoff:
 	$(MAKE) final gds views
 	@status=0; \
 	$(MAKE) -k scan_flush xcheck NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan || status=1; \
+	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 
