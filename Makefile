@@ -189,7 +189,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/pisces_rsb,.lef _ss.lib _tt.lib _ff.lib _func
 BUILT_FILES := $(addprefix $(VIEWS)/pisces_rsb,.v _pg.v _ss.spef _tt.spef _ff.spef)
 VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings.tcl scripts/view_sdc.tcl scripts/lef_fields.py \
 	scripts/lib_fields.py scripts/standalone_sdc.py scripts/report_vt_mix.py
-.PHONY: check_views
+.PHONY: manifest check_views
 
 views: $(VIEW_FILES)
 
@@ -212,6 +212,10 @@ $(VIEW_FILES) $(BUILT_FILES) &: $(VIEW_SCRIPTS) constraints/func.sdc constraints
 	$(call run_stage,views_sdc_shift,python3 scripts/standalone_sdc.py --mode shift --case scan_en=1 \
 		--input $(VIEWS)/raw/shift.sdc --arrivals $(VIEWS)/raw/shift_arrivals.txt --output $(VIEWS)/pisces_rsb_shift.sdc)
 	python3 scripts/report_vt_mix.py --def $(LAYOUT_DEF) > $(VIEWS)/pisces_rsb_vt_mix.rpt
+
+# sizes and checksums of the hand-off files that are not committed
+manifest: $(LAYOUT_GDS) $(BUILT_FILES)
+	python3 scripts/manifest.py --output views/MANIFEST.rst $^
 
 # check of the views against each other and the layout
 check_views: $(VIEW_FILES) $(BUILT_FILES) $(LAYOUT_GDS)
