@@ -55,7 +55,11 @@ def read_text(path):
 def run_tool(command, log_path):
     # run a timer or layout session and keep its log
     with open(log_path, "w", encoding="utf-8") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
+        except OSError as error:
+            log.write(f"Error: cannot run {command[0]}: {error}\n")
+            return 127, f"Error: cannot run {command[0]}: {error}"
     return result.returncode, read_text(log_path)
 
 
@@ -97,7 +101,7 @@ def read_abstract(args, report):
     with open(script, "w", encoding="utf-8") as handle:
         handle.write(LEF_DUMP.format(tech=args.tech_lef, cells=args.cell_lef, view=args.lef, top=TOP))
     code, text = run_tool(["openroad", "-no_init", "-exit", script], os.path.join(args.work, "lef_dump.log"))
-    errors = [line for line in text.splitlines() if "[ERROR" in line or ("[WARNING" in line and os.path.basename(args.lef) in line)]
+    errors = [line for line in text.splitlines() if "[ERROR" in line or "[WARNING" in line]
     macro = re.search(r"^MACRO (\S+) (\S+) (\S+) (\S+)$", text, re.M)
     if code != 0 or errors or not macro:
         report.add("lef read", False, f"exit {code}; " + "; ".join(errors[:5] or ["no macro read"]))
