@@ -47,11 +47,10 @@ proc place_at {inst x y} {
 }
 
 # give each memory a leaf buffer of its own
-# The banks and the two-port memories hang on the register tree through a
-# buffer beside their clock pins, in the rows next to their pair registers.
-# Left on the clock net itself, the tree builder would give them a macro tree
-# of their own, clocked well before their registers. The buffer's input is a
-# sink like any register's, and the builder counts the time behind it.
+# The banks and the two-port memories take their clock from a buffer beside
+# their clock pins, in the rows next to their pair registers. The buffer is a
+# leaf driver like any clock gate or register buffer, so the memories are
+# clocked at the same depth as their registers.
 set memory_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -59,7 +58,7 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 set memory_master [$db findMaster BUFx8_ASAP7_75t_L]
-set memory_buffers {}
+set leaf_drivers {}
 dict for {memory pins} $memory_pins {
     set inst [$block findInst $memory]
     lassign [iterm_centre [lindex $pins 0]] px py
@@ -83,9 +82,167 @@ dict for {memory pins} $memory_pins {
         $iterm connect $net
     }
     [$buffer findITerm A] connect $clock_net
-    lappend memory_buffers [$buffer getName]
+    lappend leaf_drivers [list $buffer 0]
 }
 puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
+
+# find the port registers
+# The port budgets count from the mean clock arrival at these registers, so
+# their leaf drivers share one branch buffer.
+set port_registers {}
+foreach pin [get_pins -quiet [get_fanout -from [get_ports {ing_valid* ing_sync* ing_data*}] -endpoints_only]] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_pins -quiet [get_fanin -to [get_ports {fft_valid fft_data* fft_stream* fft_symbol* fft_first fft_last}] -startpoints_only]] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+if {![dict size $port_registers]} {
+    error "cts: no port registers found"
+}
+
+# split sinks into clusters by location
+# Each call halves the list across its wider side until a part holds at most
+# the cluster size within the cluster span.
+proc split_sinks {sinks size span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_sinks [lrange $sorted $half end] $size $span]
+}
+
+proc centroid {sinks} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+proc sink_list {iterms} {
+    lmap iterm $iterms {
+        lassign [iterm_centre $iterm] x y
+        list $iterm $x $y
+    }
+}
+
+# clone the clock gates into their register clusters
+# Each gate's registers are split into clusters of at most 16 within about
+# 25 um, and every cluster gets a copy of the gate beside it, with the same
+# enable and test enable. Every gated register then sits one gate below its
+# branch, as every ungated register sits one leaf buffer below it. A wide
+# gate left whole needed a tree of three or four levels below it.
+set cluster_size 16
+set cluster_span 25.0
+set clones 0
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set port_loads {}
+    set core_loads {}
+    foreach iterm $loads {
+        if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+            lappend port_loads $iterm
+        } else {
+            lappend core_loads $iterm
+        }
+    }
+    set clusters {}
+    foreach {group is_port} [list $core_loads 0 $port_loads 1] {
+        if {[llength $group]} {
+            foreach cluster [split_sinks [sink_list $group] $cluster_size $cluster_span] {
+                lappend clusters [list $cluster $is_port]
+            }
+        }
+    }
+    set index 0
+    foreach item $clusters {
+        lassign $item cluster is_port
+        lassign [centroid $cluster] x y
+        if {$index == 0} {
+            set driver $gate
+        } else {
+            set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            foreach pin {ENA SE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            $net setSigType CLOCK
+            [$driver findITerm GCLK] connect $net
+            foreach sink $cluster {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr clones
+        }
+        place_at $driver $x $y
+        lappend leaf_drivers [list $driver $is_port]
+        incr index
+    }
+}
+puts "cts: [llength $gates] clock gates, $clones copies added beside their registers"
+
+# give the ungated registers leaf buffers
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set registers {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] || [string match *_clock_buffer [$inst getName]]} {
+        continue
+    }
+    lappend registers $iterm
+}
+set port_loads {}
+set core_loads {}
+foreach iterm $registers {
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+        lappend port_loads $iterm
+    } else {
+        lappend core_loads $iterm
+    }
+}
+set leaf_index 0
+foreach {group is_port} [list $core_loads 0 $port_loads 1] {
+    if {![llength $group]} {
+        continue
+    }
+    foreach cluster [split_sinks [sink_list $group] $cluster_size $cluster_span] {
+        lassign [centroid $cluster] x y
+        set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_index]
+        place_at $buffer $x $y
+        set net [odb::dbNet_create $block clock_leaf_${leaf_index}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach sink $cluster {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        lappend leaf_drivers [list $buffer $is_port]
+        incr leaf_index
+    }
+}
+puts "cts: [llength $registers] ungated registers on $leaf_index leaf buffers, [llength $leaf_drivers] leaf drivers in all"
 
 # lay the trunk from the clk pin to the root
 # One buffer a third of the way along takes the clock east in the row band
@@ -112,17 +269,16 @@ proc add_tree_buffer {master name x y input_net} {
     return $buffer
 }
 
-set loads [$clock_net getITerms]
 set trunk_buffer [add_tree_buffer $trunk_master clock_trunk_0 [expr {$core_x0 + $core_width / 6}] $trunk_y $clock_net]
 set root [add_tree_buffer $tree_master clock_root $root_x $trunk_y [[$trunk_buffer findITerm Y] getNet]]
-set trunk_buffers [list $trunk_buffer $root]
-set trunk_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet]]
+set tree_buffers [list $trunk_buffer $root]
+set tree_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet]]
 
 # build the top tree
-# A binary H-tree along the same row band splits the core into eight columns
-# of equal width. Every tap sits at the middle of its column with the same
-# wire length and the same three stages from the root.
-set tree_levels 3
+# A binary H-tree along the same row band splits the core into columns of
+# equal width. Every tap sits in the middle of its column, with the same wire
+# length and the same number of stages from the root.
+set tree_levels 4
 set parents [list $root]
 for {set level 1} {$level <= $tree_levels} {incr level} {
     set children {}
@@ -134,166 +290,101 @@ for {set level 1} {$level <= $tree_levels} {incr level} {
             set name [expr {$level == $tree_levels ? "clock_tap_$index" : "clock_h${level}_$index"}]
             lappend children [add_tree_buffer $tree_master $name [expr {$parent_x + $side * $spacing}] $trunk_y [[$parent findITerm Y] getNet]]
         }
-        lappend trunk_nets [[$parent findITerm Y] getNet]
+        lappend tree_nets [[$parent findITerm Y] getNet]
     }
-    set trunk_buffers [concat $trunk_buffers $children]
+    set tree_buffers [concat $tree_buffers $children]
     set parents $children
 }
 set taps $parents
 set tap_width [expr {$core_width / [llength $taps]}]
-
-# hang every sink on the tap of its column
-foreach iterm $loads {
-    lassign [inst_centre [$iterm getInst]] x
-    set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_x0) / $tap_width)))}]
-    $iterm disconnect
-    $iterm connect [[[lindex $taps $column] findITerm Y] getNet]
-}
-set tap_nets [lmap tap $taps {[$tap findITerm Y] getNet}]
-puts "cts: [llength $trunk_buffers] trunk and top tree buffers, [llength $taps] taps [format %.1f $tap_width] um apart"
+puts "cts: [llength $tree_buffers] trunk and top tree buffers, [llength $taps] taps [format %.1f $tap_width] um apart"
 
 # rule the trunk and the top tree
 # Their nets get double width and spacing and stay on M6 along the band.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
+foreach net $tree_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers M6 [get_nets [$net getName]]
 }
 
-# keep the hand-placed buffers through tree building and repair
-set_dont_touch [concat [lmap buffer $trunk_buffers {$buffer getName}] $memory_buffers]
+# hang the leaf drivers on branch buffers
+# The leaf drivers of each column are split into groups of at most ten, and
+# each group gets a branch buffer at its centre on the column's tap. The
+# port registers' leaf drivers share one branch.
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set column_drivers {}
+set port_drivers {}
+foreach item $leaf_drivers {
+    lassign $item driver is_port
+    set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [inst_centre $driver] x y
+    if {$is_port} {
+        lappend port_drivers [list $pin $x $y]
+        continue
+    }
+    set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_x0) / $tap_width)))}]
+    dict lappend column_drivers $column [list $pin $x $y]
+}
+set branches {}
+dict for {column drivers} $column_drivers {
+    foreach group [split_sinks $drivers 10 1000.0] {
+        lappend branches [list $group [[lindex $taps $column] findITerm Y]]
+    }
+}
+lassign [centroid $port_drivers] port_x
+set port_column [expr {min([llength $taps] - 1, max(0, int(($port_x - $core_x0) / $tap_width)))}]
+lappend branches [list $port_drivers [[lindex $taps $port_column] findITerm Y]]
+set branch_index 0
+foreach item $branches {
+    lassign $item group tap_output
+    lassign [centroid $group] x y
+    set name [expr {$item eq [lindex $branches end] ? "clock_port_branch" : "clock_branch_$branch_index"}]
+    set buffer [add_tree_buffer $branch_master $name $x $y [$tap_output getNet]]
+    foreach driver $group {
+        set pin [lindex $driver 0]
+        $pin disconnect
+        $pin connect [[$buffer findITerm Y] getNet]
+    }
+    lappend tree_buffers $buffer
+    incr branch_index
+}
+puts "cts: $branch_index branch buffers, [llength $port_drivers] port leaf drivers on the port branch"
+if {[llength [$clock_net getITerms]] != 1} {
+    error "cts: [expr {[llength [$clock_net getITerms]] - 1}] sinks left on the clock port net"
+}
 
-# move the wide clock gates among their registers
-# A gate that drives 64 registers or more goes to the centre of its loads,
-# so that its tree starts among them. Left where placement put it, each
-# output FIFO gate sat about 66 um west of its registers, and the gated
-# registers ended up to 25 ps after the latest ungated ones.
-set moved_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        lassign [inst_centre [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr loads
-    }
-    if {$loads >= 64} {
-        place_at $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-        incr moved_gates
-    }
-}
-puts "cts: $moved_gates wide clock gates moved among their registers"
+# keep the hand-placed buffers through repair
+set_dont_touch [lmap buffer $tree_buffers {$buffer getName}]
 
-# gather the port registers on one branch
-# The port budgets count from the mean clock arrival at these registers, so
-# they share one branch buffer. A gated register brings its clock gate along.
-set port_registers {}
-foreach pin [get_pins -quiet [get_fanout -from [get_ports {ing_valid* ing_sync* ing_data*}] -endpoints_only]] {
-    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-}
-foreach pin [get_pins -quiet [get_fanin -to [get_ports {fft_valid fft_data* fft_stream* fft_symbol* fft_first fft_last}] -startpoints_only]] {
-    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-}
-set branch_sinks {}
-foreach name [lsort -unique $port_registers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    if {$net in $tap_nets} {
-        dict set branch_sinks $clock_pin 1
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            dict set branch_sinks [[$iterm getInst] findITerm CLK] 1
-        }
-    }
-}
-set branch_sinks [dict keys $branch_sinks]
-if {![llength $branch_sinks]} {
-    error "cts: no port registers found for the port branch"
-}
-set sum_x 0
-set sum_y 0
-foreach iterm $branch_sinks {
-    lassign [inst_centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set branch_x [expr {$sum_x / [llength $branch_sinks]}]
-set branch [odb::dbInst_create $block $tree_master clock_port_branch]
-place_at $branch $branch_x [expr {$sum_y / [llength $branch_sinks]}]
-set column [expr {min([llength $taps] - 1, max(0, int(($branch_x - $core_x0) / $tap_width)))}]
-[$branch findITerm A] connect [lindex $tap_nets $column]
-set branch_net [odb::dbNet_create $block clock_port_branch_out]
-$branch_net setSigType CLOCK
-[$branch findITerm Y] connect $branch_net
-foreach iterm $branch_sinks {
-    $iterm disconnect
-    $iterm connect $branch_net
-}
-puts "cts: [llength [lsort -unique $port_registers]] port registers, [llength $branch_sinks] sinks on the port branch"
-
-# legalize the hand-placed buffers
+# legalize the hand-placed cells
 detailed_placement
 
-# list the nets that get a tree
-# The trunk and the top tree are left out, so they are not buffered again.
-# Every gated net is listed, since the builder gives a net behind a clock
-# gate a tree only then.
-set gated_nets {}
-foreach inst [$block getInsts] {
+# build the pclk tree
+# The APB domain's gated nets get their trees first, since the builder
+# balances a net only against the time already built behind its sinks.
+set apb_gated_nets {}
+foreach iterm [$apb_clock_net getITerms] {
+    set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        lappend apb_gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set tap_names [lmap net $tap_nets {$net getName}]
-puts "cts: [expr {[llength $gated_nets] + [llength $tap_names] + 2}] nets get a tree"
-
-# build the tree from the leaves up
-# The builder balances a net only against the time already built behind its
-# sinks, so the gated nets get their trees first, then the port branch, and
-# last the taps and pclk. Below the hand-placed buffers every clock buffer is
-# LVT, which keeps the tree's leakage down. Clusters of up to 40 registers
-# within 60 um build the wide gated groups with two or three levels.
-set leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cluster_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $gated_nets \
+set leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+if {[llength $apb_gated_nets]} {
+    clock_tree_synthesis -clk_nets $apb_gated_nets \
+        -buf_list $leaf_buffers \
+        -max_skew 30 \
+        -max_sink_slew 70 \
+        -apply_ndr none
+}
+clock_tree_synthesis -clk_nets [list [$apb_clock_net getName]] \
+    -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $leaf_buffers \
-    -sink_clustering_buffer $cluster_buffers \
-    -sink_clustering_size 40 \
-    -sink_clustering_max_diameter 60 \
     -max_skew 30 \
     -max_sink_slew 70 \
     -apply_ndr none
-clock_tree_synthesis -clk_nets [list [$branch_net getName]] \
-    -buf_list $cluster_buffers \
-    -max_skew 30 \
-    -max_sink_slew 70 \
-    -apply_ndr none
-clock_tree_synthesis -clk_nets [concat $tap_names [list [$apb_clock_net getName]]] \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -tree_buf $cluster_buffers \
-    -buf_list $leaf_buffers \
-    -sink_clustering_buffer $leaf_buffers \
-    -max_skew 30 \
-    -max_sink_slew 70 \
-    -apply_ndr none
-report_cts
+set_dont_use $dont_use_cells
 
 # legalize the tree
 detailed_placement
