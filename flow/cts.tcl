@@ -91,10 +91,10 @@ puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
 # their leaf drivers share one branch buffer.
 set port_registers {}
 foreach pin [get_pins -quiet [get_fanout -from [get_ports {ing_valid* ing_sync* ing_data*}] -endpoints_only]] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
 }
 foreach pin [get_pins -quiet [get_fanin -to [get_ports {fft_valid fft_data* fft_stream* fft_symbol* fft_first fft_last}] -startpoints_only]] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
 }
 if {![dict size $port_registers]} {
     error "cts: no port registers found"
@@ -136,13 +136,14 @@ proc sink_list {iterms} {
 }
 
 # clone the clock gates into their register clusters
-# Each gate's registers are split into clusters of at most 16 within about
-# 25 um, and every cluster gets a copy of the gate beside it, with the same
-# enable and test enable. Every gated register then sits one gate below its
+# Each gate's registers are split into clusters of at most 12 within about
+# 20 um, and every cluster gets an LVT copy of the gate beside it, with the
+# same enable and test enable. Every gated register then sits one gate below its
 # branch, as every ungated register sits one leaf buffer below it. A wide
 # gate left whole needed a tree of three or four levels below it.
-set cluster_size 16
-set cluster_span 25.0
+set cluster_size 12
+set cluster_span 20.0
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 set clones 0
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -182,8 +183,9 @@ foreach gate $gates {
         lassign [centroid $cluster] x y
         if {$index == 0} {
             set driver $gate
+            $gate swapMaster $gate_master
         } else {
-            set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            set driver [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
             foreach pin {ENA SE} {
                 [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
@@ -275,10 +277,10 @@ set tree_buffers [list $trunk_buffer $root]
 set tree_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet]]
 
 # build the top tree
-# A binary H-tree along the same row band splits the core into columns of
-# equal width. Every tap sits in the middle of its column, with the same wire
-# length and the same number of stages from the root.
-set tree_levels 4
+# A binary H-tree along the same row band splits the core into four quarters
+# of equal width. Every quarter buffer sits in the middle of its quarter, with
+# the same wire length and the same two stages from the root.
+set tree_levels 2
 set parents [list $root]
 for {set level 1} {$level <= $tree_levels} {incr level} {
     set children {}
@@ -287,7 +289,7 @@ for {set level 1} {$level <= $tree_levels} {incr level} {
         lassign [inst_centre $parent] parent_x
         foreach side {-1 1} {
             set index [llength $children]
-            set name [expr {$level == $tree_levels ? "clock_tap_$index" : "clock_h${level}_$index"}]
+            set name clock_h${level}_$index
             lappend children [add_tree_buffer $tree_master $name [expr {$parent_x + $side * $spacing}] $trunk_y [[$parent findITerm Y] getNet]]
         }
         lappend tree_nets [[$parent findITerm Y] getNet]
@@ -295,9 +297,7 @@ for {set level 1} {$level <= $tree_levels} {incr level} {
     set tree_buffers [concat $tree_buffers $children]
     set parents $children
 }
-set taps $parents
-set tap_width [expr {$core_width / [llength $taps]}]
-puts "cts: [llength $tree_buffers] trunk and top tree buffers, [llength $taps] taps [format %.1f $tap_width] um apart"
+puts "cts: [llength $tree_buffers] trunk and top tree buffers, [llength $parents] quarter buffers"
 
 # rule the trunk and the top tree
 # Their nets get double width and spacing and stay on M6 along the band.
@@ -307,12 +307,43 @@ foreach net $tree_nets {
     set_net_routing -layers M6 [get_nets [$net getName]]
 }
 
-# hang the leaf drivers on branch buffers
-# The leaf drivers of each column are split into groups of at most ten, and
-# each group gets a branch buffer at its centre on the column's tap. The
-# port registers' leaf drivers share one branch.
+# hang the leaf drivers on branch and sector buffers
+# The leaf drivers of each quarter are split by location into groups of at
+# most ten, each with a branch buffer at its centre, and the branch buffers
+# into groups of at most eight, each with a sector buffer, on the quarter
+# buffer. The port registers' leaf drivers share one branch. Every register
+# and memory then has the same eight stages from the clk port.
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set column_drivers {}
+set sector_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set quarters [lmap buffer $parents {$buffer findITerm Y}]
+set quarter_width [expr {$core_width / [llength $quarters]}]
+
+proc quarter_of {x} {
+    global quarters quarter_width core_x0
+    expr {min([llength $quarters] - 1, max(0, int(($x - $core_x0) / $quarter_width)))}
+}
+
+proc hang_groups {groups master prefix} {
+    global block
+    set buffers {}
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set name ${prefix}_[llength $buffers]
+        set buffer [odb::dbInst_create $block $master $name]
+        place_at $buffer $x $y
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach driver $group {
+            [lindex $driver 0] disconnect
+            [lindex $driver 0] connect $net
+        }
+        lappend buffers [list [$buffer findITerm A] $x $y]
+    }
+    return $buffers
+}
+
+set quarter_drivers {}
 set port_drivers {}
 foreach item $leaf_drivers {
     lassign $item driver is_port
@@ -320,37 +351,38 @@ foreach item $leaf_drivers {
     lassign [inst_centre $driver] x y
     if {$is_port} {
         lappend port_drivers [list $pin $x $y]
-        continue
-    }
-    set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_x0) / $tap_width)))}]
-    dict lappend column_drivers $column [list $pin $x $y]
-}
-set branches {}
-dict for {column drivers} $column_drivers {
-    foreach group [split_sinks $drivers 10 1000.0] {
-        lappend branches [list $group [[lindex $taps $column] findITerm Y]]
+    } else {
+        dict lappend quarter_drivers [quarter_of $x] [list $pin $x $y]
     }
 }
-lassign [centroid $port_drivers] port_x
-set port_column [expr {min([llength $taps] - 1, max(0, int(($port_x - $core_x0) / $tap_width)))}]
-lappend branches [list $port_drivers [[lindex $taps $port_column] findITerm Y]]
-set branch_index 0
-foreach item $branches {
-    lassign $item group tap_output
-    lassign [centroid $group] x y
-    set name [expr {$item eq [lindex $branches end] ? "clock_port_branch" : "clock_branch_$branch_index"}]
-    set buffer [add_tree_buffer $branch_master $name $x $y [$tap_output getNet]]
-    foreach driver $group {
-        set pin [lindex $driver 0]
-        $pin disconnect
-        $pin connect [[$buffer findITerm Y] getNet]
+set branches [hang_groups [list $port_drivers] $branch_master clock_port_branch]
+lassign [lindex $branches 0] port_pin port_x
+dict lappend quarter_branches [quarter_of $port_x] [lindex $branches 0]
+set branch_count 1
+set sector_count 0
+dict for {quarter drivers} $quarter_drivers {
+    set groups [split_sinks $drivers 10 1000.0]
+    incr branch_count [llength $groups]
+    foreach branch [hang_groups $groups $branch_master clock_branch_${quarter}] {
+        dict lappend quarter_branches $quarter $branch
     }
-    lappend tree_buffers $buffer
-    incr branch_index
 }
-puts "cts: $branch_index branch buffers, [llength $port_drivers] port leaf drivers on the port branch"
+dict for {quarter branches} $quarter_branches {
+    set groups [split_sinks $branches 8 1000.0]
+    incr sector_count [llength $groups]
+    foreach sector [hang_groups $groups $sector_master clock_sector_${quarter}] {
+        [lindex $sector 0] connect [[lindex $quarters $quarter] getNet]
+    }
+}
+puts "cts: $sector_count sector and $branch_count branch buffers, [llength $port_drivers] port leaf drivers on the port branch"
 if {[llength [$clock_net getITerms]] != 1} {
     error "cts: [expr {[llength [$clock_net getITerms]] - 1}] sinks left on the clock port net"
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|root|h\d|sector|branch|port_branch|leaf)|_clock_buffer$} [$inst getName]]} {
+        lappend tree_buffers $inst
+    }
 }
 
 # keep the hand-placed buffers through repair
