@@ -82,23 +82,9 @@ dict for {memory pins} $memory_pins {
         $iterm connect $net
     }
     [$buffer findITerm A] connect $clock_net
-    lappend leaf_drivers [list $buffer 0]
+    lappend leaf_drivers [list $buffer]
 }
 puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
-
-# find the port registers
-# The port budgets count from the mean clock arrival at these registers, so
-# their leaf drivers share one branch buffer.
-set port_registers {}
-foreach pin [get_pins -quiet [get_fanout -from [get_ports {ing_valid* ing_sync* ing_data*}] -endpoints_only]] {
-    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-}
-foreach pin [get_pins -quiet [get_fanin -to [get_ports {fft_valid fft_data* fft_stream* fft_symbol* fft_first fft_last}] -startpoints_only]] {
-    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-}
-if {![dict size $port_registers]} {
-    error "cts: no port registers found"
-}
 
 # split sinks into clusters by location
 # Each call halves the list across its wider side until a part holds at most
@@ -160,26 +146,8 @@ foreach gate $gates {
             lappend loads $iterm
         }
     }
-    set port_loads {}
-    set core_loads {}
-    foreach iterm $loads {
-        if {[dict exists $port_registers [[$iterm getInst] getName]]} {
-            lappend port_loads $iterm
-        } else {
-            lappend core_loads $iterm
-        }
-    }
-    set clusters {}
-    foreach {group is_port} [list $core_loads 0 $port_loads 1] {
-        if {[llength $group]} {
-            foreach cluster [split_sinks [sink_list $group] $cluster_size $cluster_span] {
-                lappend clusters [list $cluster $is_port]
-            }
-        }
-    }
     set index 0
-    foreach item $clusters {
-        lassign $item cluster is_port
+    foreach cluster [split_sinks [sink_list $loads] $cluster_size $cluster_span] {
         lassign [centroid $cluster] x y
         if {$index == 0} {
             set driver $gate
@@ -199,7 +167,7 @@ foreach gate $gates {
             incr clones
         }
         place_at $driver $x $y
-        lappend leaf_drivers [list $driver $is_port]
+        lappend leaf_drivers [list $driver]
         incr index
     }
 }
@@ -215,20 +183,8 @@ foreach iterm [$clock_net getITerms] {
     }
     lappend registers $iterm
 }
-set port_loads {}
-set core_loads {}
-foreach iterm $registers {
-    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
-        lappend port_loads $iterm
-    } else {
-        lappend core_loads $iterm
-    }
-}
 set leaf_index 0
-foreach {group is_port} [list $core_loads 0 $port_loads 1] {
-    if {![llength $group]} {
-        continue
-    }
+foreach group [list $registers] {
     foreach cluster [split_sinks [sink_list $group] $cluster_size $cluster_span] {
         lassign [centroid $cluster] x y
         set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_index]
@@ -240,88 +196,36 @@ foreach {group is_port} [list $core_loads 0 $port_loads 1] {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect $net
         }
-        lappend leaf_drivers [list $buffer $is_port]
+        lappend leaf_drivers [list $buffer]
         incr leaf_index
     }
 }
 puts "cts: [llength $registers] ungated registers on $leaf_index leaf buffers, [llength $leaf_drivers] leaf drivers in all"
 
-# lay the trunk from the clk pin to the root
-# One buffer a third of the way along takes the clock east in the row band
-# above the banks, level with the clk pin, to the root over the middle of the
-# core. Each trunk stage costs about 25 ps at SS, so the trunk has no more
-# stages than the wire needs.
-set tree_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set trunk_y [expr {$core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height}]
-set core_width [expr {$core_x1 - $core_x0}]
-set root_x [expr {$core_x0 + $core_width / 2}]
-puts [format "cts: trunk and top tree at y %.2f um, root at %.1f um" $trunk_y $root_x]
-
-proc add_tree_buffer {master name x y input_net} {
-    global block dbu
-    set buffer [odb::dbInst_create $block $master $name]
-    place_at $buffer [expr {$x - 0.5 * [$master getWidth] / $dbu}] $y
-    [$buffer findITerm A] connect $input_net
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    return $buffer
+# split the leaf drivers into quarters of equal count
+# The quarters follow the load, not the outline, because the centre holds
+# more than half of the registers. Each quarter then gets the same tree of
+# branch and sector buffers below one quarter buffer.
+set drivers {}
+foreach item $leaf_drivers {
+    set driver [lindex $item 0]
+    set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [inst_centre $driver] x y
+    lappend drivers [list $pin $x $y]
 }
-
-set trunk_buffer [add_tree_buffer $trunk_master clock_trunk_0 [expr {$core_x0 + $core_width / 6}] $trunk_y $clock_net]
-set root [add_tree_buffer $tree_master clock_root $root_x $trunk_y [[$trunk_buffer findITerm Y] getNet]]
-set tree_buffers [list $trunk_buffer $root]
-set tree_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet]]
-
-# build the top tree
-# A binary H-tree along the same row band splits the core into four quarters
-# of equal width. Every quarter buffer sits in the middle of its quarter, with
-# the same wire length and the same two stages from the root.
-set tree_levels 2
-set parents [list $root]
-for {set level 1} {$level <= $tree_levels} {incr level} {
-    set children {}
-    set spacing [expr {$core_width / pow(2, $level + 1)}]
-    foreach parent $parents {
-        lassign [inst_centre $parent] parent_x
-        foreach side {-1 1} {
-            set index [llength $children]
-            set name clock_h${level}_$index
-            lappend children [add_tree_buffer $tree_master $name [expr {$parent_x + $side * $spacing}] $trunk_y [[$parent findITerm Y] getNet]]
-        }
-        lappend tree_nets [[$parent findITerm Y] getNet]
-    }
-    set tree_buffers [concat $tree_buffers $children]
-    set parents $children
-}
-puts "cts: [llength $tree_buffers] trunk and top tree buffers, [llength $parents] quarter buffers"
-
-# rule the trunk and the top tree
-# Their nets get double width and spacing and stay on M6 along the band.
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $tree_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers M6 [get_nets [$net getName]]
+set drivers [lsort -real -index 1 $drivers]
+set quarter_size [expr {int(ceil([llength $drivers] / 4.0))}]
+set quarters {}
+for {set index 0} {$index < 4} {incr index} {
+    lappend quarters [lrange $drivers [expr {$index * $quarter_size}] [expr {($index + 1) * $quarter_size - 1}]]
 }
 
 # hang the leaf drivers on branch and sector buffers
-# The leaf drivers of each quarter are split by location into groups of at
+# Within a quarter, leaf drivers are split by location into groups of at
 # most ten, each with a branch buffer at its centre, and the branch buffers
-# into groups of at most eight, each with a sector buffer, on the quarter
-# buffer. The port registers' leaf drivers share one branch. Every register
-# and memory then has the same eight stages from the clk port.
+# into groups of at most eight, each with a sector buffer.
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set sector_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set quarters [lmap buffer $parents {$buffer findITerm Y}]
-set quarter_width [expr {$core_width / [llength $quarters]}]
-
-proc quarter_of {x} {
-    global quarters quarter_width core_x0
-    expr {min([llength $quarters] - 1, max(0, int(($x - $core_x0) / $quarter_width)))}
-}
 
 proc hang_groups {groups master prefix} {
     global block
@@ -343,44 +247,81 @@ proc hang_groups {groups master prefix} {
     return $buffers
 }
 
-set quarter_drivers {}
-set port_drivers {}
-foreach item $leaf_drivers {
-    lassign $item driver is_port
-    set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    lassign [inst_centre $driver] x y
-    if {$is_port} {
-        lappend port_drivers [list $pin $x $y]
-    } else {
-        dict lappend quarter_drivers [quarter_of $x] [list $pin $x $y]
-    }
-}
-set branches [hang_groups [list $port_drivers] $branch_master clock_port_branch]
-lassign [lindex $branches 0] port_pin port_x
-dict lappend quarter_branches [quarter_of $port_x] [lindex $branches 0]
-set branch_count 1
+set quarter_sectors {}
+set branch_count 0
 set sector_count 0
-dict for {quarter drivers} $quarter_drivers {
-    set groups [split_sinks $drivers 10 1000.0]
-    incr branch_count [llength $groups]
-    foreach branch [hang_groups $groups $branch_master clock_branch_${quarter}] {
-        dict lappend quarter_branches $quarter $branch
+foreach quarter $quarters {
+    set index [llength $quarter_sectors]
+    set groups [split_sinks $quarter 10 1000.0]
+    set branches [hang_groups $groups $branch_master clock_branch_$index]
+    set sectors [hang_groups [split_sinks $branches 8 1000.0] $sector_master clock_sector_$index]
+    incr branch_count [llength $branches]
+    incr sector_count [llength $sectors]
+    lappend quarter_sectors $sectors
+}
+puts "cts: [llength $drivers] leaf drivers, $branch_count branch and $sector_count sector buffers in four quarters"
+
+# lay the trunk from the clk pin to the root
+# One buffer a third of the way along takes the clock east in the row band
+# above the banks, level with the clk pin, to the root at the centre of the
+# load. Each stage costs about 25 ps at SS, so the trunk has no more stages
+# than the wire needs.
+set tree_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set trunk_y [expr {$core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height}]
+set core_width [expr {$core_x1 - $core_x0}]
+
+proc add_tree_buffer {master name x y input_net} {
+    global block dbu
+    set buffer [odb::dbInst_create $block $master $name]
+    place_at $buffer [expr {$x - 0.5 * [$master getWidth] / $dbu}] $y
+    [$buffer findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+set root_x [lindex [centroid $drivers] 0]
+set trunk_buffer [add_tree_buffer $trunk_master clock_trunk_0 [expr {$core_x0 + $core_width / 6}] $trunk_y $clock_net]
+set root [add_tree_buffer $tree_master clock_root $root_x $trunk_y [[$trunk_buffer findITerm Y] getNet]]
+set tree_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet] [[$root findITerm Y] getNet]]
+puts [format "cts: trunk at y %.2f um, root at %.1f um" $trunk_y $root_x]
+
+# build the top tree
+# The root drives one buffer for each half of the load in the band, and each
+# of those a quarter buffer at the centre of its quarter's sectors.
+foreach half {0 1} {
+    set half_drivers [concat [lindex $quarters [expr {2 * $half}]] [lindex $quarters [expr {2 * $half + 1}]]]
+    set half_buffer [add_tree_buffer $tree_master clock_h1_$half [lindex [centroid $half_drivers] 0] $trunk_y [[$root findITerm Y] getNet]]
+    lappend tree_nets [[$half_buffer findITerm Y] getNet]
+    foreach index [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        set sectors [lindex $quarter_sectors $index]
+        lassign [centroid $sectors] x y
+        set quarter_buffer [add_tree_buffer $tree_master clock_h2_$index $x $y [[$half_buffer findITerm Y] getNet]]
+        lappend tree_nets [[$quarter_buffer findITerm Y] getNet]
+        foreach sector $sectors {
+            [lindex $sector 0] connect [[$quarter_buffer findITerm Y] getNet]
+        }
+        puts [format "cts: quarter %d at %.1f %.1f um, %d sectors" $index $x $y [llength $sectors]]
     }
 }
-dict for {quarter branches} $quarter_branches {
-    set groups [split_sinks $branches 8 1000.0]
-    incr sector_count [llength $groups]
-    foreach sector [hang_groups $groups $sector_master clock_sector_${quarter}] {
-        [lindex $sector 0] connect [[lindex $quarters $quarter] getNet]
-    }
-}
-puts "cts: $sector_count sector and $branch_count branch buffers, [llength $port_drivers] port leaf drivers on the port branch"
 if {[llength [$clock_net getITerms]] != 1} {
     error "cts: [expr {[llength [$clock_net getITerms]] - 1}] sinks left on the clock port net"
 }
+
+# rule the trunk and the top tree
+# Their nets get double width and spacing on M6 and M7.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $tree_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
 set tree_buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|root|h\d|sector|branch|port_branch|leaf)|_clock_buffer$} [$inst getName]]} {
+    if {[regexp {^clock_(trunk|root|h\d|sector|branch|leaf)|_clock_buffer$} [$inst getName]]} {
         lappend tree_buffers $inst
     }
 }
