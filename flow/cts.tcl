@@ -87,8 +87,10 @@ dict for {memory pins} $memory_pins {
 puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
 
 # split sinks into clusters by location
-# Each call halves the list across its wider side until a part holds at most
-# the cluster size within the cluster span.
+# Each call halves the list until a part holds at most the cluster size
+# within the cluster span. It cuts across y unless the part is three times
+# wider than high, so that the bands above and below the banks are split
+# apart before anything else.
 proc split_sinks {sinks size span} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -97,7 +99,7 @@ proc split_sinks {sinks size span} {
     if {[llength $sinks] <= $size && $width + $height <= $span} {
         return [list $sinks]
     }
-    set axis [expr {$width >= $height ? 1 : 2}]
+    set axis [expr {$width >= 3 * $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
     concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
@@ -202,10 +204,10 @@ foreach group [list $registers] {
 }
 puts "cts: [llength $registers] ungated registers on $leaf_index leaf buffers, [llength $leaf_drivers] leaf drivers in all"
 
-# split the leaf drivers into quarters of equal count
-# The quarters follow the load, not the outline, because the centre holds
-# more than half of the registers. Each quarter then gets the same tree of
-# branch and sector buffers below one quarter buffer.
+# hang the leaf drivers on branch and sector buffers
+# Leaf drivers are split by location into groups of at most eight, each with
+# a branch buffer at its centre, and the branch buffers again into groups of
+# at most eight, each with a sector buffer.
 set drivers {}
 foreach item $leaf_drivers {
     set driver [lindex $item 0]
@@ -213,19 +215,10 @@ foreach item $leaf_drivers {
     lassign [inst_centre $driver] x y
     lappend drivers [list $pin $x $y]
 }
-set drivers [lsort -real -index 1 $drivers]
-set quarter_size [expr {int(ceil([llength $drivers] / 4.0))}]
-set quarters {}
-for {set index 0} {$index < 4} {incr index} {
-    lappend quarters [lrange $drivers [expr {$index * $quarter_size}] [expr {($index + 1) * $quarter_size - 1}]]
-}
-
-# hang the leaf drivers on branch and sector buffers
-# Within a quarter, leaf drivers are split by location into groups of at
-# most ten, each with a branch buffer at its centre, and the branch buffers
-# into groups of at most eight, each with a sector buffer.
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set sector_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set tree_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 
 proc hang_groups {groups master prefix} {
     global block
@@ -247,67 +240,71 @@ proc hang_groups {groups master prefix} {
     return $buffers
 }
 
-set quarter_sectors {}
-set branch_count 0
-set sector_count 0
-foreach quarter $quarters {
-    set index [llength $quarter_sectors]
-    set groups [split_sinks $quarter 10 1000.0]
-    set branches [hang_groups $groups $branch_master clock_branch_$index]
-    set sectors [hang_groups [split_sinks $branches 8 1000.0] $sector_master clock_sector_$index]
-    incr branch_count [llength $branches]
-    incr sector_count [llength $sectors]
-    lappend quarter_sectors $sectors
+set branches [hang_groups [split_sinks $drivers 8 1000.0] $branch_master clock_branch]
+set sectors [hang_groups [split_sinks $branches 8 1000.0] $sector_master clock_sector]
+puts "cts: [llength $drivers] leaf drivers, [llength $branches] branch and [llength $sectors] sector buffers"
+
+# build the top tree
+# The sectors are halved by count along the strip three times, and each part
+# gets a buffer at its centre, so that every sector has the same three
+# stages below the root and the centre, which holds more than half of the
+# registers, gets its share of buffers.
+proc split_by_count {items} {
+    set sorted [lsort -real -index 1 $items]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
-puts "cts: [llength $drivers] leaf drivers, $branch_count branch and $sector_count sector buffers in four quarters"
+set tree_nets {}
+set parts [list $sectors]
+for {set level 3} {$level >= 1} {incr level -1} {
+    set halves {}
+    foreach part $parts {
+        lappend halves {*}[split_by_count $part]
+    }
+    set parts $halves
+}
+set nodes $sectors
+set level_parts $parts
+for {set level 3} {$level >= 1} {incr level -1} {
+    set buffers [hang_groups $level_parts $tree_master clock_h$level]
+    foreach buffer $buffers {
+        lappend tree_nets [[[lindex $buffer 0] getInst] findITerm Y]
+    }
+    set level_parts {}
+    for {set index 0} {$index < [llength $buffers]} {incr index 2} {
+        lappend level_parts [lrange $buffers $index [expr {$index + 1}]]
+    }
+}
+puts "cts: [llength $parts] parts of [join [lmap part $parts {llength $part}] {, }] sectors"
 
 # lay the trunk from the clk pin to the root
 # One buffer a third of the way along takes the clock east in the row band
 # above the banks, level with the clk pin, to the root at the centre of the
 # load. Each stage costs about 25 ps at SS, so the trunk has no more stages
 # than the wire needs.
-set tree_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set trunk_y [expr {$core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height}]
 set core_width [expr {$core_x1 - $core_x0}]
-
-proc add_tree_buffer {master name x y input_net} {
-    global block dbu
-    set buffer [odb::dbInst_create $block $master $name]
-    place_at $buffer [expr {$x - 0.5 * [$master getWidth] / $dbu}] $y
-    [$buffer findITerm A] connect $input_net
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    return $buffer
+set root_group [lindex $level_parts 0]
+lassign [centroid $root_group] root_x root_y
+set trunk [odb::dbInst_create $block $trunk_master clock_trunk_0]
+place_at $trunk [expr {$core_x0 + $core_width / 6}] $trunk_y
+[$trunk findITerm A] connect $clock_net
+set trunk_net [odb::dbNet_create $block clock_trunk_0_out]
+$trunk_net setSigType CLOCK
+[$trunk findITerm Y] connect $trunk_net
+set root [odb::dbInst_create $block $tree_master clock_root]
+place_at $root $root_x $root_y
+[$root findITerm A] connect $trunk_net
+set root_net [odb::dbNet_create $block clock_root_out]
+$root_net setSigType CLOCK
+[$root findITerm Y] connect $root_net
+foreach node $root_group {
+    [lindex $node 0] connect $root_net
 }
-
-set root_x [lindex [centroid $drivers] 0]
-set trunk_buffer [add_tree_buffer $trunk_master clock_trunk_0 [expr {$core_x0 + $core_width / 6}] $trunk_y $clock_net]
-set root [add_tree_buffer $tree_master clock_root $root_x $trunk_y [[$trunk_buffer findITerm Y] getNet]]
-set tree_nets [list $clock_net [[$trunk_buffer findITerm Y] getNet] [[$root findITerm Y] getNet]]
-puts [format "cts: trunk at y %.2f um, root at %.1f um" $trunk_y $root_x]
-
-# build the top tree
-# The root drives one buffer for each half of the load in the band, and each
-# of those a quarter buffer at the centre of its quarter's sectors.
-foreach half {0 1} {
-    set half_drivers [concat [lindex $quarters [expr {2 * $half}]] [lindex $quarters [expr {2 * $half + 1}]]]
-    set half_buffer [add_tree_buffer $tree_master clock_h1_$half [lindex [centroid $half_drivers] 0] $trunk_y [[$root findITerm Y] getNet]]
-    lappend tree_nets [[$half_buffer findITerm Y] getNet]
-    foreach index [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-        set sectors [lindex $quarter_sectors $index]
-        lassign [centroid $sectors] x y
-        set quarter_buffer [add_tree_buffer $tree_master clock_h2_$index $x $y [[$half_buffer findITerm Y] getNet]]
-        lappend tree_nets [[$quarter_buffer findITerm Y] getNet]
-        foreach sector $sectors {
-            [lindex $sector 0] connect [[$quarter_buffer findITerm Y] getNet]
-        }
-        puts [format "cts: quarter %d at %.1f %.1f um, %d sectors" $index $x $y [llength $sectors]]
-    }
-}
+set tree_nets [concat [list $clock_net $trunk_net $root_net] [lmap pin $tree_nets {$pin getNet}]]
+puts [format "cts: trunk at y %.2f um, root at %.1f %.1f um" $trunk_y $root_x $root_y]
 if {[llength [$clock_net getITerms]] != 1} {
     error "cts: [expr {[llength [$clock_net getITerms]] - 1}] sinks left on the clock port net"
 }
