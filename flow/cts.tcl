@@ -323,11 +323,130 @@ foreach inst [$block getInsts] {
     }
 }
 
-# keep the hand-placed buffers through repair
-set_dont_touch [lmap buffer $tree_buffers {$buffer getName}]
-
 # legalize the hand-placed cells
 detailed_placement
+
+# balance the tree by threshold voltage
+# Every register sits eight stages from the clk port, but a leaf driver's
+# delay still follows its load and wire. The tree is timed with placement
+# parasitics, and each sector, branch and leaf driver, from the top level
+# down, takes the Vt that brings the mean arrival of its registers nearest to
+# the median of all registers. A cell's delay is taken to scale by 1.35 from
+# LVT to RVT and by 0.8 from LVT to SLVT. Clock gates stay in RVT or LVT,
+# since only those sequential libraries are read. The cells keep their
+# footprint, so nothing moves.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set vt_scale {R 1.35 L 1.0 SL 0.8}
+set tuned_levels [list sector {^clock_sector} branch {^clock_branch} leaf {}]
+
+proc driver_output {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc driver_input {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc pin_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc subtree_sinks {inst} {
+    set sinks {}
+    set nets [list [[driver_output $inst] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+                    lappend next [[driver_output $load] getNet]
+                } else {
+                    lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+set level_drivers [dict create sector {} branch {} leaf {}]
+foreach item $leaf_drivers {
+    dict lappend level_drivers leaf [lindex $item 0]
+}
+foreach inst [$block getInsts] {
+    foreach {level pattern} [lrange $tuned_levels 0 3] {
+        if {[regexp $pattern [$inst getName]]} {
+            dict lappend level_drivers $level $inst
+        }
+    }
+}
+set driver_sinks {}
+set all_sinks {}
+dict for {level insts} $level_drivers {
+    foreach inst $insts {
+        set sinks [subtree_sinks $inst]
+        dict set driver_sinks [$inst getName] $sinks
+        if {$level eq "leaf"} {
+            lappend all_sinks {*}$sinks
+        }
+    }
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc sink_spread {} {
+    global all_sinks
+    set arrivals [lsort -real [lmap pin $all_sinks {get_property [get_pins $pin] arrival_max_rise}]]
+    list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]
+}
+
+lassign [sink_spread] earliest target latest
+puts [format "cts: arrivals %.1f to %.1f ps before balancing, median %.1f" $earliest $latest $target]
+for {set round 1} {$round <= 2} {incr round} {
+    foreach {level pattern} $tuned_levels {
+        set changed 0
+        foreach inst [dict get $level_drivers $level] {
+            set master [[$inst getMaster] getName]
+            regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt
+            set arrival [mean_arrival [dict get $driver_sinks [$inst getName]]]
+            set delay [expr {[pin_arrival [driver_output $inst]] - [pin_arrival [driver_input $inst]]}]
+            set best $vt
+            set best_error [expr {abs($arrival - $target)}]
+            foreach {candidate scale} $vt_scale {
+                if {$candidate eq "SL" && [string match ICG* $master]} {
+                    continue
+                }
+                set predicted [expr {$arrival + $delay * ($scale / [dict get $vt_scale $vt] - 1.0)}]
+                if {abs($predicted - $target) < $best_error - 3.0} {
+                    set best $candidate
+                    set best_error [expr {abs($predicted - $target)}]
+                }
+            }
+            if {$best ne $vt} {
+                replace_cell [$inst getName] ${stem}$best
+                incr changed
+            }
+        }
+        lassign [sink_spread] earliest median latest
+        puts [format "cts: round %d %-6s %4d cells changed, arrivals %.1f to %.1f ps, median %.1f" \
+            $round $level $changed $earliest $latest $median]
+    }
+}
+
+# keep the hand-placed buffers through repair
+set_dont_touch [lmap buffer $tree_buffers {$buffer getName}]
 
 # build the pclk tree
 # The APB domain's gated nets get their trees first, since the builder
