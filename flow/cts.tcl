@@ -87,23 +87,27 @@ dict for {memory pins} $memory_pins {
 puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
 
 # split sinks into clusters by location
-# Each call halves the list until a part holds at most the cluster size
-# within the cluster span. It cuts across y unless the part is three times
-# wider than high, so that the bands above and below the banks are split
-# apart before anything else.
+# Each call cuts the list into as many parts of near-equal count as the
+# cluster size needs, and a part wider than the span in two. It cuts across
+# y unless the part is three times wider than high, so that the bands above
+# and below the banks are split apart before anything else.
 proc split_sinks {sinks size span} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $size && $width + $height <= $span} {
-        return [list $sinks]
+    set parts [expr {int(ceil([llength $sinks] / double($size)))}]
+    if {$parts <= 1} {
+        if {$width + $height <= $span || [llength $sinks] == 1} {
+            return [list $sinks]
+        }
+        set parts 2
     }
     set axis [expr {$width >= 3 * $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [split_sinks [lrange $sorted $half end] $size $span]
+    set cut [expr {int(round([llength $sorted] * double($parts / 2) / $parts))}]
+    concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [split_sinks [lrange $sorted $cut end] $size $span]
 }
 
 proc centroid {sinks} {
@@ -124,13 +128,14 @@ proc sink_list {iterms} {
 }
 
 # clone the clock gates into their register clusters
-# Each gate's registers are split into clusters of at most 12 within about
-# 20 um, and every cluster gets an LVT copy of the gate beside it, with the
-# same enable and test enable. Every gated register then sits one gate below its
+# Each gate's registers are split into clusters of at most six within about
+# 30 um, and every cluster gets an LVT copy of the gate beside it, with the
+# same enable and test enable. A clock gate drives six registers in about the
+# time a leaf buffer drives twelve. Every gated register then sits one gate below its
 # branch, as every ungated register sits one leaf buffer below it. A wide
 # gate left whole needed a tree of three or four levels below it.
-set cluster_size 12
-set cluster_span 20.0
+set cluster_size 6
+set cluster_span 30.0
 set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 set clones 0
 set gates {}
@@ -187,7 +192,7 @@ foreach iterm [$clock_net getITerms] {
 }
 set leaf_index 0
 foreach group [list $registers] {
-    foreach cluster [split_sinks [sink_list $group] $cluster_size $cluster_span] {
+    foreach cluster [split_sinks [sink_list $group] [expr {2 * $cluster_size}] $cluster_span] {
         lassign [centroid $cluster] x y
         set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_index]
         place_at $buffer $x $y
