@@ -128,14 +128,15 @@ proc sink_list {iterms} {
 }
 
 # clone the clock gates into their register clusters
-# Each gate's registers are split into clusters of at most six within about
-# 30 um, and every cluster gets an LVT copy of the gate beside it, with the
-# same enable and test enable. A clock gate drives six registers in about the
-# time a leaf buffer drives twelve. Every gated register then sits one gate below its
+# Each gate's registers are split into clusters of at most four within about
+# 12 um, and every cluster gets an LVT copy of the gate beside it, with the
+# same enable and test enable. A clock gate's delay at SS grows by 5 ps for
+# each fF it drives, so it drives about 3 fF, in the time that a leaf buffer
+# takes for twelve registers. Every gated register then sits one gate below its
 # branch, as every ungated register sits one leaf buffer below it. A wide
 # gate left whole needed a tree of three or four levels below it.
-set cluster_size 6
-set cluster_span 30.0
+set cluster_size 4
+set cluster_span 12.0
 set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 set clones 0
 set gates {}
@@ -192,7 +193,7 @@ foreach iterm [$clock_net getITerms] {
 }
 set leaf_index 0
 foreach group [list $registers] {
-    foreach cluster [split_sinks [sink_list $group] [expr {2 * $cluster_size}] $cluster_span] {
+    foreach cluster [split_sinks [sink_list $group] 12 30.0] {
         lassign [centroid $cluster] x y
         set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_index]
         place_at $buffer $x $y
