@@ -251,12 +251,18 @@ set sectors [hang_groups [split_sinks $branches 8 1000.0] $sector_master clock_s
 puts "cts: [llength $drivers] leaf drivers, [llength $branches] branch and [llength $sectors] sector buffers"
 
 # build the top tree
-# The sectors are halved by count along the strip three times, and each part
-# gets a buffer at its centre, so that every sector has the same three
-# stages below the root and the centre, which holds more than half of the
-# registers, gets its share of buffers.
+# The sectors are halved by count three times, and each part gets a buffer
+# at its centre, so that every sector has the same three stages below the
+# root and the centre, which holds more than half of the registers, gets its
+# share of buffers. A part is cut across y unless it is three times wider
+# than high, which keeps the bands above and below the banks apart from the
+# second level on.
 proc split_by_count {items} {
-    set sorted [lsort -real -index 1 $items]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= 3 * $height ? 1 : 2}] $items]
     set half [expr {[llength $sorted] / 2}]
     list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
