@@ -8,7 +8,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route eco vt_recovery final gds views route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
+.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance eco vt_recovery final gds views route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
 
 all: picture
 
@@ -114,7 +114,7 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail_place.hash
 # clock tree
 cts: $(BUILD)/cts.odb
 
-$(STAMPS)/cts.hash: flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
+$(STAMPS)/cts.hash: flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash
@@ -129,13 +129,22 @@ $(STAMPS)/route.hash: flow/route.tcl flow/corners.tcl flow/settings.tcl constrai
 $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.hash
 	$(call run_stage,route,$(PNR_CMD) flow/route.tcl)
 
+# clock balance on the routed layout
+balance: $(BUILD)/balanced.odb
+
+$(STAMPS)/balance.hash: flow/balance.tcl flow/clock_balance.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/routed.odb FORCE
+	$(stamp)
+
+$(BUILD)/balanced.odb $(BUILD)/balanced.def &: $(STAMPS)/balance.hash
+	$(call run_stage,balance,$(PNR_CMD) flow/balance.tcl)
+
 # ECO on the routed layout
 # The ECO saves the routed layout unchanged when no violations remain.
 # ECO=0 skips it and takes the routed layout as the final one.
 ECO ?= 1
 eco: $(BUILD)/eco.odb
 
-$(STAMPS)/eco.hash: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/routed.odb FORCE
+$(STAMPS)/eco.hash: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/balanced.odb FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.hash
@@ -228,8 +237,17 @@ runs/routed.png: flow/route_picture.tcl $(LAYOUT_DEF) $(REGFILE_LEF)
 	$(call run_stage,route_picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DEF) openroad -exit flow/route_picture.tcl)
 
 # layout checks
+# one timer session a corner, side by side
 report_clock: $(LAYOUT_DEF) $(REGFILE_LEF)
-	CLOCK_DEF=$(LAYOUT_DEF) openroad -exit scripts/report_clock.tcl
+	@mkdir -p $(BUILD)/reports
+	@status=0; jobs=""; \
+	for corner in ss tt ff; do \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(LAYOUT_DEF) openroad -exit scripts/report_clock.tcl > $(BUILD)/reports/clock_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "report_clock:" $(BUILD)/reports/clock_ss.log $(BUILD)/reports/clock_tt.log $(BUILD)/reports/clock_ff.log; \
+	exit $$status
 
 report_utilization: $(LAYOUT_DEF) $(REGFILE_LEF)
 	python3 scripts/report_utilization.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(LEF_FILES))

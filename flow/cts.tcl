@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/clock_balance.tcl
 set_thread_count 8
 read_db $build_dir/placed.odb
 read_lef -library $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -57,7 +58,7 @@ foreach iterm [$clock_net getITerms] {
         dict lappend memory_pins [[$iterm getInst] getName] $iterm
     }
 }
-set memory_master [$db findMaster BUFx8_ASAP7_75t_L]
+set memory_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set leaf_drivers {}
 dict for {memory pins} $memory_pins {
     set inst [$block findInst $memory]
@@ -290,10 +291,11 @@ for {set level 3} {$level >= 1} {incr level -1} {
 puts "cts: [llength $parts] parts of [join [lmap part $parts {llength $part}] {, }] sectors"
 
 # lay the trunk from the clk pin to the root
-# One buffer a third of the way along takes the clock east in the row band
-# above the banks, level with the clk pin, to the root at the centre of the
-# load. Each stage costs about 25 ps at SS, so the trunk has no more stages
-# than the wire needs.
+# One buffer beside the clk pin takes the clock east in the row band above
+# the banks, level with the pin, to the root at the centre of the load. The
+# port's own driver is weak, so the long wire is left to the trunk buffer.
+# Each stage costs about 25 ps at SS, so the trunk has no more stages than
+# the wire needs.
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set trunk_y [expr {$core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height}]
@@ -301,7 +303,7 @@ set core_width [expr {$core_x1 - $core_x0}]
 set root_group [lindex $level_parts 0]
 lassign [centroid $root_group] root_x root_y
 set trunk [odb::dbInst_create $block $trunk_master clock_trunk_0]
-place_at $trunk [expr {$core_x0 + $core_width / 6}] $trunk_y
+place_at $trunk [expr {$core_x0 + 1.0}] $trunk_y
 [$trunk findITerm A] connect $clock_net
 set trunk_net [odb::dbNet_create $block clock_trunk_0_out]
 $trunk_net setSigType CLOCK
@@ -340,125 +342,16 @@ detailed_placement
 
 # balance the tree by threshold voltage
 # Every register sits eight stages from the clk port, but a leaf driver's
-# delay still follows its load and wire. The tree is timed with placement
-# parasitics, and each sector, branch and leaf driver, from the top level
-# down, takes the Vt that brings the mean arrival of its registers nearest to
-# the median of all registers. A cell's delay is taken to scale by 1.35 from
-# LVT to RVT and by 0.8 from LVT to SLVT. Clock gates stay in RVT or LVT,
-# since only those sequential libraries are read. The cells keep their
-# footprint, so nothing moves.
+# delay still follows its load and wire. The tree is balanced here with
+# placement parasitics, and again once it is routed.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set vt_scale {R 1.35 L 1.0 SL 0.8}
-set tuned_levels [list sector {^clock_sector} branch {^clock_branch} leaf {}]
+balance_clock_tree cts
 
-proc driver_output {inst} {
-    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-}
-
-proc driver_input {inst} {
-    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-}
-
-proc pin_arrival {iterm} {
-    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-proc subtree_sinks {inst} {
-    set sinks {}
-    set nets [list [[driver_output $inst] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set load [$iterm getInst]
-                if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
-                    lappend next [[driver_output $load] getNet]
-                } else {
-                    lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
-                }
-            }
-        }
-        set nets $next
-    }
-    return $sinks
-}
-
-set level_drivers [dict create sector {} branch {} leaf {}]
-foreach item $leaf_drivers {
-    dict lappend level_drivers leaf [lindex $item 0]
-}
-foreach inst [$block getInsts] {
-    foreach {level pattern} [lrange $tuned_levels 0 3] {
-        if {[regexp $pattern [$inst getName]]} {
-            dict lappend level_drivers $level $inst
-        }
-    }
-}
-set driver_sinks {}
-set all_sinks {}
-dict for {level insts} $level_drivers {
-    foreach inst $insts {
-        set sinks [subtree_sinks $inst]
-        dict set driver_sinks [$inst getName] $sinks
-        if {$level eq "leaf"} {
-            lappend all_sinks {*}$sinks
-        }
-    }
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$sum / [llength $pins]}
-}
-
-proc sink_spread {} {
-    global all_sinks
-    set arrivals [lsort -real [lmap pin $all_sinks {get_property [get_pins $pin] arrival_max_rise}]]
-    list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]
-}
-
-lassign [sink_spread] earliest target latest
-puts [format "cts: arrivals %.1f to %.1f ps before balancing, median %.1f" $earliest $latest $target]
-for {set round 1} {$round <= 2} {incr round} {
-    foreach {level pattern} $tuned_levels {
-        set changed 0
-        foreach inst [dict get $level_drivers $level] {
-            set master [[$inst getMaster] getName]
-            regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt
-            set arrival [mean_arrival [dict get $driver_sinks [$inst getName]]]
-            set delay [expr {[pin_arrival [driver_output $inst]] - [pin_arrival [driver_input $inst]]}]
-            set best $vt
-            set best_error [expr {abs($arrival - $target)}]
-            foreach {candidate scale} $vt_scale {
-                if {$candidate eq "SL" && [string match ICG* $master]} {
-                    continue
-                }
-                set predicted [expr {$arrival + $delay * ($scale / [dict get $vt_scale $vt] - 1.0)}]
-                if {abs($predicted - $target) < $best_error - 3.0} {
-                    set best $candidate
-                    set best_error [expr {abs($predicted - $target)}]
-                }
-            }
-            if {$best ne $vt} {
-                replace_cell [$inst getName] ${stem}$best
-                incr changed
-            }
-        }
-        lassign [sink_spread] earliest median latest
-        puts [format "cts: round %d %-6s %4d cells changed, arrivals %.1f to %.1f ps, median %.1f" \
-            $round $level $changed $earliest $latest $median]
-    }
-}
-
-# keep the hand-placed buffers through repair
-set_dont_touch [lmap buffer $tree_buffers {$buffer getName}]
+# keep the tree through repair
+# Repair may neither resize nor swap the Vt of any cell of the tree, since
+# that would undo the balance.
+set_dont_touch [concat [lmap buffer $tree_buffers {$buffer getName}] [lmap item $leaf_drivers {[lindex $item 0] getName}]]
 
 # build the pclk tree
 # The APB domain's gated nets get their trees first, since the builder

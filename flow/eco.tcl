@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count 8
-read_db $build_dir/routed.odb
+read_db $build_dir/balanced.odb
 
 # read the corners behind the built tree
 read_corners SS TT FF
@@ -22,12 +22,15 @@ set hold_slack [worst_slack -min]
 set limit_count [sta::max_slew_violation_count]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew violations" $setup_slack $hold_slack $limit_count]
 
-# An ECO runs only where violations remain or hold has less than its kept
-# margin. Otherwise the routed layout is saved unchanged under the ECO name.
-# Hold inside a block reads a few picoseconds worse in a flat timing run of
-# the chip than alone, so the block keeps 5 ps at every corner.
+# An ECO runs only where violations remain or setup or hold has less than its
+# kept margin. Otherwise the routed layout is saved unchanged under the ECO
+# name. Hold inside a block reads a few picoseconds worse in a flat timing run
+# of the chip than alone, so the block keeps 5 ps at every corner. Setup keeps
+# 10 ps at SS, which covers the difference between the flow's timing and the
+# sign-off's.
 set hold_keep 5.0
-if {$setup_slack >= 0 && $hold_slack >= $hold_keep && $limit_count == 0} {
+set setup_keep 10.0
+if {$setup_slack >= $setup_keep && $hold_slack >= $hold_keep && $limit_count == 0} {
     puts "eco: no violations, layout unchanged"
     write_db $build_dir/eco.odb
     write_def $build_dir/eco.def
@@ -44,7 +47,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 2
+repair_timing -setup -setup_margin [expr {$setup_keep + 2}]
 repair_timing -hold -hold_margin [expr {$hold_keep + 2}]
 
 # place new and resized cells only

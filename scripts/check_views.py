@@ -363,7 +363,7 @@ def flat_script(args, corner):
     return f"""\
 source flow/settings.tcl
 source flow/corners.tcl
-foreach lib [concat [corner_libs {corner}] [list [slvt_buffer_lib {corner}]]] {{
+foreach lib [concat [corner_libs {corner}] [slvt_clock_libs {corner}]] {{
     read_liberty $lib
 }}
 read_verilog {args.views}/{TOP}.v

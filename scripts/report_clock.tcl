@@ -3,14 +3,20 @@
 source flow/settings.tcl
 source flow/corners.tcl
 set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build_dir/final.def"}]
+set corner [string tolower [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "ss"}]]
 
 proc fail {message} {
-    puts "report_clock: FAIL: $message"
+    global corner
+    puts "report_clock: $corner: FAIL: $message"
     exit 1
 }
 
+if {$corner ni {ss tt ff}} {
+    fail "unknown corner $corner"
+}
+
 # read the layout
-puts "report_clock: reading $def_file"
+puts "report_clock: $corner: reading $def_file"
 foreach path [concat [list $tech_lef $def_file $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef] $cell_lefs $memory_lefs] {
     if {![file readable $path]} {
         fail "cannot read $path"
@@ -27,8 +33,9 @@ if {[catch {read_def $def_file} message]} {
     fail "cannot read $def_file: $message"
 }
 
-# time all three corners with propagated clocks
-read_corners SS TT FF
+# time one corner with propagated clocks
+# One corner a session, so that every pin property is that corner's.
+read_corners [string toupper $corner]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -51,63 +58,65 @@ foreach net [[ord::get_db_block] getNets] {
 # that step the report counted pin loads alone and read 160 ps less insertion.
 if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef_file [file rootname $def_file].clock.spef
+    set spef_file [file rootname $def_file].clock_$corner.spef
     write_spef $spef_file
     read_spef $spef_file
-    puts "report_clock: parasitics extracted from the routed wires and read back from $spef_file"
+    puts "report_clock: $corner: parasitics extracted from the routed wires and read back from $spef_file"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    puts "report_clock: no routed wires, parasitics estimated from the placement with clock wires as M5"
+    puts "report_clock: $corner: no routed wires, parasitics estimated from the placement with clock wires as M5"
 }
 
-# report skew and insertion per clock and corner
-# The sinks are every register clock pin and the memories' clock pins. The
-# timer's latency report gives their earliest and latest rising arrivals from
-# the clock port, without derates, so insertion is the latest arrival and
-# skew its spread over all sinks of the clock.
-proc rising_latency {clock corner} {
-    with_output_to_variable text [list report_clock_latency -clocks $clock -scenes $corner -digits 2]
-    set rise [lindex [regexp -inline {rise -> rise(.*?)(fall -> fall|$)} $text] 1]
-    if {![regexp {([-0-9.]+)\s+network latency\s+(\S+)} $rise -> earliest earliest_pin]} {
-        return ""
-    }
-    if {![regexp {\n\s+([-0-9.]+)\s+network latency\s+(\S+)\s*\n-+} $rise -> latest latest_pin]} {
-        return ""
-    }
-    list $earliest $earliest_pin $latest $latest_pin
-}
-
-# check clk at SS against the specification's targets
+# report skew and insertion per clock
+# The sinks are the clock pins of every register and memory of the clock.
+# Insertion is the latest rising arrival from the clock port, and skew the
+# spread of the rising arrivals over the sinks, both from the late analysis
+# without derates. The early analysis gives each pin a somewhat earlier
+# arrival, from its smaller slews, so the report also prints the spread from
+# the earliest early arrival to the latest late one, which is not judged.
 set skew_limit 40.0
 set insertion_limit 350.0
 set failures {}
-puts "report_clock: rising arrivals at every register and memory clock pin, no derates"
-foreach corner {ss tt ff} {
-    foreach clock {clk pclk} {
-        set found [rising_latency $clock $corner]
-        if {$found eq ""} {
-            fail "no clock latency of $clock at $corner"
+puts "report_clock: $corner: rising arrivals at every register and memory clock pin, late analysis, no derates"
+foreach clock {clk pclk} {
+    set late {}
+    set earliest_early ""
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$arrival eq "" || $early eq "" || $arrival < -1e6 || $early < -1e6} {
+            fail "no arrival at [get_full_name $pin]"
         }
-        lassign $found earliest earliest_pin latest latest_pin
-        set skew [expr {$latest - $earliest}]
-        puts [format "report_clock: %-4s %-2s insertion %6.1f ps, skew %6.1f ps (earliest %s, latest %s)" \
-            $clock $corner $latest $skew $earliest_pin $latest_pin]
-        if {$clock eq "clk" && $corner eq "ss"} {
-            if {$skew > $skew_limit} {
-                lappend failures [format "clk skew %.1f ps at SS is over %.0f ps" $skew $skew_limit]
-            }
-            if {$latest > $insertion_limit} {
-                lappend failures [format "clk insertion %.1f ps at SS is over %.0f ps" $latest $insertion_limit]
-            }
+        lappend late [list $arrival [get_full_name $pin]]
+        if {$earliest_early eq "" || $early < $earliest_early} {
+            set earliest_early $early
+        }
+    }
+    if {![llength $late]} {
+        fail "no register clock pins of $clock"
+    }
+    set late [lsort -real -index 0 $late]
+    lassign [lindex $late 0] earliest earliest_pin
+    lassign [lindex $late end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    puts [format "report_clock: %s: %-4s insertion %6.1f ps, skew %6.1f ps over %d sinks (earliest %s, latest %s); early to late spread %.1f ps" \
+        $corner $clock $latest $skew [llength $late] $earliest_pin $latest_pin [expr {$latest - $earliest_early}]]
+    if {$clock eq "clk" && $corner eq "ss"} {
+        if {$skew > $skew_limit} {
+            lappend failures [format "clk skew %.1f ps at SS is over %.0f ps" $skew $skew_limit]
+        }
+        if {$latest > $insertion_limit} {
+            lappend failures [format "clk insertion %.1f ps at SS is over %.0f ps" $latest $insertion_limit]
         }
     }
 }
 
 # report the clock network's cells, slew and leakage
 # The network is every buffer, inverter and clock gate that a clock net
-# drives through. Its leakage is read at TT, the corner of the power figures.
+# drives through.
 set network_cells {}
+set network_names {}
 set nets [list [[ord::get_db_block] findBTerm clk] [[ord::get_db_block] findBTerm pclk]]
 set nets [lmap bterm $nets {$bterm getNet}]
 while {[llength $nets]} {
@@ -123,6 +132,7 @@ while {[llength $nets]} {
                 continue
             }
             dict incr network_cells $master
+            lappend network_names [$inst getName]
             set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
             if {[$output getNet] ne "NULL"} {
                 lappend next [$output getNet]
@@ -138,31 +148,63 @@ dict for {master count} $network_cells {
     dict incr vt_counts $vt $count
     incr total $count
 }
-puts "report_clock: clock network of $total cells, [join [lmap {vt count} $vt_counts {format "%s %d" [dict get {SL SLVT L LVT R RVT} $vt] $count}] {, }]"
+puts "report_clock: $corner: clock network of $total cells, [join [lmap {vt count} $vt_counts {format "%s %d" [dict get {SL SLVT L LVT R RVT} $vt] $count}] {, }]"
 
 set worst_slew 0.0
-foreach pin [get_pins -hierarchical {*/CLK */clk}] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst_slew} {
-        set worst_slew $slew
+foreach clock {clk pclk} {
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+        }
     }
 }
-puts [format "report_clock: worst clock slew at SS %.1f ps at a register or memory clock pin" $worst_slew]
+puts [format "report_clock: %s: worst clock slew %.1f ps at a register or memory clock pin" $corner $worst_slew]
 
-with_output_to_variable power_text {report_power -corner tt}
-if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching clock_leakage]} {
-    fail "no clock row in the power report at TT"
+# The leakage of the clock network is the sum over its cells at this corner.
+set power_file [file rootname $def_file].clock_power_$corner.rpt
+# Names with escaped brackets do not match as patterns, so the timer's
+# instances are looked up by their full names, without escapes.
+set timer_cells {}
+foreach cell [get_cells -hierarchical *] {
+    dict set timer_cells [string map {\\ ""} [get_full_name $cell]] $cell
 }
+set network_cells_sta {}
+foreach name $network_names {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $timer_cells $key]} {
+        fail "no timer instance for $name"
+    }
+    lappend network_cells_sta [dict get $timer_cells $key]
+}
+report_power -instances $network_cells_sta > $power_file
+set channel [open $power_file]
+set text [read $channel]
+close $channel
+set network_leakage 0.0
+set counted 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+(\S+)\s*$} $line -> internal switching leakage sum name]} {
+        set network_leakage [expr {$network_leakage + $leakage}]
+        incr counted
+    }
+}
+if {$counted != [llength $network_cells_sta]} {
+    fail "power report lists $counted of [llength $network_cells_sta] clock network cells"
+}
+with_output_to_variable power_text {report_power}
 if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching total_leakage]} {
-    fail "no total row in the power report at TT"
+    fail "no total row in the power report"
 }
-puts [format "report_clock: leakage at TT %.1f uW in the clock network of %.1f uW in all cells, memories included" \
-    [expr {$clock_leakage * 1e6}] [expr {$total_leakage * 1e6}]]
+puts [format "report_clock: %s: leakage %.1f uW in the clock network's cells, %.1f uW in all cells, memories included" \
+    $corner [expr {$network_leakage * 1e6}] [expr {$total_leakage * 1e6}]]
 
 foreach failure $failures {
-    puts "report_clock: FAIL: $failure"
+    puts "report_clock: $corner: FAIL: $failure"
 }
 if {[llength $failures]} {
     exit 1
 }
-puts "report_clock: PASS: clk skew and insertion at SS within $skew_limit ps and $insertion_limit ps"
+if {$corner eq "ss"} {
+    puts "report_clock: $corner: PASS: clk skew and insertion at SS within $skew_limit ps and $insertion_limit ps"
+}
