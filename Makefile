@@ -8,7 +8,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance eco vt_recovery final gds views route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
+.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance eco vt_recovery final gds views floorplan_picture route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
 
 all: picture
 
@@ -229,6 +229,12 @@ manifest: $(LAYOUT_GDS) $(BUILT_FILES)
 # check of the views against each other and the layout
 check_views: $(VIEW_FILES) $(BUILT_FILES) $(LAYOUT_GDS)
 	$$PYTHON_EXE scripts/check_views.py --views $(VIEWS) --gds $(LAYOUT_GDS) --work $(BUILD)/check_views
+
+# floorplan picture of the final layout, for the README
+floorplan_picture: runs/floorplan.png
+
+runs/floorplan.png: scripts/floorplan_picture.py $(LAYOUT_DEF) $(REGFILE_LEF)
+	python3 scripts/floorplan_picture.py --def $(LAYOUT_DEF) --lef $(KIT_LEF)/fakeram_256x128.lef --lef $(KIT_LEF)/fakeregfile_64x64.lef --lef $(REGFILE_LEF) --scale 2.5 --output $@
 
 # routed layout picture
 route_picture: runs/routed.png
