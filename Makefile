@@ -139,8 +139,8 @@ $(BUILD)/balanced.odb $(BUILD)/balanced.def &: $(STAMPS)/balance.hash
 	$(call run_stage,balance,$(PNR_CMD) flow/balance.tcl)
 
 # ECO on the routed layout
-# The ECO saves the routed layout unchanged when no violations remain.
-# ECO=0 skips it and takes the routed layout as the final one.
+# The ECO saves the balanced layout unchanged when no violations remain.
+# ECO=0 skips it and takes the balanced layout as the final one.
 ECO ?= 1
 eco: $(BUILD)/eco.odb
 
@@ -164,9 +164,9 @@ $(BUILD)/recovered.odb $(BUILD)/recovered.def &: $(STAMPS)/vt_recovery.hash
 
 # final layout
 # final.odb and final.def are copies of the recovered layout, of the ECO's
-# with VT_RECOVERY=0, or of the routed one with ECO=0. The GDS, the views,
+# with VT_RECOVERY=0, or of the balanced one with ECO=0. The GDS, the views,
 # the checks and sign-off read them.
-LAYOUT := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(VT_RECOVERY)),recovered,eco),routed)
+LAYOUT := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(VT_RECOVERY)),recovered,eco),balanced)
 LAYOUT_ODB := $(BUILD)/final.odb
 LAYOUT_DEF := $(BUILD)/final.def
 final: $(LAYOUT_DEF)
