@@ -3,12 +3,86 @@ Pisces-RSB integration notes
 
 ``pisces_rsb`` is a hard macro on ASAP7 that buffers four receive streams between the
 digital front end and the FFT engine. The modem carries two instances, one for each pair
-of receive antennas. The block is a 4:1 strip of 480.816 um by 123.120 um (59,198 um2),
-fixed with the RTL at freeze. You place it with its long north edge against the front
-end and its long south edge against the FFT engine, so that the ingress and emission
-pins meet their neighbours over short wires. What the block does at its ports and
-registers is given in the interface document (Pisces-RSB interface), and its
-internal design in the specification (Pisces-RSB specification).
+of receive antennas. The block is a 4:1 strip of 480.816 um by 123.120 um (59,198 um2).
+You place it with its long north edge against the front end and its long south edge
+against the FFT engine, so that the ingress and emission pins meet their neighbours over
+short wires. What the block does at its ports and registers is given in the interface
+document (Pisces-RSB interface), and its internal design in the specification
+(Pisces-RSB specification).
+
+The figures in these notes belong to the layout route_18, built by
+``make final gds views`` at commit 864be06. Each table names the report that gave its
+figures.
+
+Two instances
+-------------
+
+Both instances use the same views, and nothing inside the block differs between them.
+The block has no input or register that identifies the instance, so software tells the
+two apart only by their APB addresses.
+
+The abstract gives ``SYMMETRY X Y``, so you can place an instance as R0, MX, MY or R180
+but cannot turn it by 90 degrees. MY keeps the ingress pins on the north edge and moves
+the APB, clock, reset and scan pins to the east edge, which lets the second instance face
+them toward the first. MX and R180 put the ingress pins on the south edge, away from the
+front end. The block was timed and checked only in its own orientation, and a mirrored
+placement changes no wire inside it.
+
+Pins
+----
+
+The pins are placed by edge as below. Positions are pin centres, measured along the north
+and south edges from the die's west edge and along the west edge from its south edge.
+
+.. list-table:: Signal pins (route_18, abstract)
+   :header-rows: 1
+
+   * - Edge and layer
+     - Ports
+     - Position (um)
+   * - north, M5
+     - ``ing_valid[3:0]``, ``ing_sync[3:0]``
+     - 188.076 to 188.748
+   * - north, M5
+     - ``ing_data[127:0]``
+     - 253.740 to 309.228
+   * - south, M5
+     - ``fft_data[127:0]``
+     - 188.076 to 230.124
+   * - south, M5
+     - ``fft_valid``, ``fft_ready``, ``fft_first``, ``fft_last``, ``fft_symbol[4:0]``
+     - 195.276 to 196.044
+   * - south, M5
+     - ``fft_stream[1:0]``
+     - 230.220 to 230.412
+   * - west, M4
+     - ``clk``
+     - 112.188
+   * - west, M4
+     - ``rst_n``, ``presetn``, ``pclk``
+     - 105.804, 102.636, 100.812
+   * - west, M4
+     - all ``apb_`` ports
+     - 89.484 to 122.316
+   * - west, M4
+     - ``scan_en``
+     - 93.420
+   * - west, M4
+     - ``scan_out[11:0]``
+     - 71.148 to 73.260
+   * - west, M4
+     - ``scan_in[11:0]``
+     - 0.780 to 122.124
+
+The north edge has 136 pins, the south edge 139 and the west edge 111. Every signal pin
+is 0.024 um by 0.084 um and touches the die edge. Neighbouring pins stand at least
+0.096 um apart, which is two routing tracks of 0.048 um, and further apart where the
+pin placement spread them. ``clk`` sits level with the row band above the banks, because
+the clock trunk runs east in that band.
+
+The abstract obstructs M1 to M9 over the whole die, because the block's routing and grid
+use every one of those layers. No chip net may be routed over the block, and you reach
+the supply only through the M9 pins described under "Power".
 
 Clocks
 ------
@@ -34,10 +108,108 @@ frequency relation between them. In scan shift both ports run at 100 MHz from on
 clock. The block still treats them as two clocks in shift, with a lockup latch wherever
 a scan chain passes from one to the other.
 
-Inside the block ``clk`` has an insertion delay of about 320 ps at SS (an estimate,
-derived in the specification's section "Clock tree"). Your clock tree must balance the
-neighbours' registers against the block's port registers, which see the clock that much
-later than the ``clk`` pin.
+Insertion is the latest rising arrival at a register or memory clock pin, counted from
+the clock port, and skew is the spread of those arrivals. Both come from the late
+analysis without the OCV derate, with each port driven by the ``BUFx4_ASAP7_75t_R`` that
+the block's constraints assume. The early to late spread runs from the earliest arrival
+of the early analysis to the latest of the late one. ``clk`` has 17,561 such pins and
+``pclk`` 138.
+
+.. list-table:: Clock insertion and skew (route_18, clock report, scripts/report_clock.tcl)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Early to late spread (ps)
+   * - ``clk``
+     - SS
+     - 339.6
+     - 33.6
+     - 50.2
+   * - ``clk``
+     - TT
+     - 278.9
+     - 39.0
+     - 51.2
+   * - ``clk``
+     - FF
+     - 247.8
+     - 44.3
+     - 53.6
+   * - ``pclk``
+     - SS
+     - 136.3
+     - 2.5
+     - 11.0
+   * - ``pclk``
+     - TT
+     - 99.5
+     - 2.0
+     - 8.7
+   * - ``pclk``
+     - FF
+     - 79.4
+     - 2.1
+     - 7.1
+
+The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew.
+It sets none at TT or FF.
+
+The Liberty views give each clock pin's insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path``, indexed by the transition at the pin. They count from an ideal
+edge at the pin, without the driver that the clock report includes, and so read less than
+the report. The table gives them for a rising edge with a 20 ps transition, beside the
+mean arrival at the block's registers that the functional SDC view states in its header.
+That mean carries the constraints' driver and OCV derate.
+
+.. list-table:: Clock pin insertion (route_18, Liberty views and functional SDC view)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Liberty minimum (ps)
+     - Liberty maximum (ps)
+     - Register mean, SDC header (ps)
+   * - ``clk``
+     - SS
+     - 281.7
+     - 327.0
+     - 309.8
+   * - ``clk``
+     - TT
+     - 222.5
+     - 268.8
+     - 247.5
+   * - ``clk``
+     - FF
+     - 189.9
+     - 238.9
+     - 214.6
+   * - ``pclk``
+     - SS
+     - 101.3
+     - 111.4
+     - 130.9
+   * - ``pclk``
+     - TT
+     - 76.9
+     - 84.5
+     - 94.8
+   * - ``pclk``
+     - FF
+     - 63.2
+     - 69.5
+     - 75.0
+
+Balance your clock tree to the Liberty figures at the transition that your tree delivers
+at each pin, the maximum for late and the minimum for early arrivals, as you would for
+any sink with that much insertion. The port budgets below count from the mean arrival at
+the block's registers, so the registers of the front end and the FFT engine must see
+their clock at about that time. The ``pclk`` pin presents 11.3 fF at SS in the Liberty
+view, most of it the wire to the block's first ``pclk`` buffer, against 2.8 fF at the
+``clk`` pin.
 
 Resets
 ------
@@ -53,7 +225,7 @@ answers with an error while the core is in reset, as the interface document desc
 
    * - Reset
      - Minimum low time
-     - Clock that must run while it is low
+     - Clocks that must run while it is low
    * - ``rst_n``
      - five ``pclk`` cycles and 16 ``clk`` cycles
      - ``clk`` and ``pclk``
@@ -63,60 +235,17 @@ answers with an error while the core is in reset, as the interface document desc
 
 Every register in the block resets synchronously, so a reset that arrives while its clock
 is stopped has no effect until the clock runs. ``rst_n`` also feeds a synchronizer on
-``pclk``, which is why ``pclk`` must run during a core reset.
-
-Pins
-----
-
-The pins are placed by edge as below. The ``clk`` pin sits in the upper part of the west
-edge, level with the row band above the banks (103.4 um to 121.0 um above the die's south
-edge), because the clock trunk runs east in that band.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Position
-   * - north
-     - ``ing_valid[3:0]``, ``ing_sync[3:0]``, ``ing_data[127:0]``
-     - over the centre of the strip, about 186 um to 319 um from the west edge
-   * - south
-     - ``fft_valid``, ``fft_ready``, ``fft_data[127:0]``, ``fft_stream[1:0]``,
-       ``fft_symbol[4:0]``, ``fft_first``, ``fft_last``
-     - under the centre of the strip
-   * - west
-     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
-       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``,
-       ``apb_irq``
-     - along the edge
-   * - west
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - ``clk`` level with the north row band
-   * - west
-     - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - along the edge
-
-Power
------
-
-The supply pins are the M9 straps of the block's grid, ``VDD`` and ``VSS``. Signals use
-M1 to M7 and the grid uses M8 and M9 as well, so no chip net can be routed over the
-block. The specification's limit for the static IR drop inside the block is 3% of the
-supply on each rail, counted from the M9 pins. The drop is computed with 4 mW for each of
-the 16 sample banks and 1.5 mW for each of the three small memories at full load, 68.5 mW
-of memory power in all. These memory figures are assumptions for the abstract memory
-models and not measured values, so every power and drop figure that rests on them is an
-estimate. The drop of the chip grid adds to the block's own drop, so the chip's drop
-budget must leave room for both.
+``pclk``, which is why ``pclk`` must run during a core reset. During an APB reset and for
+three ``pclk`` cycles after it, ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are held
+low, so an access that starts in that window waits until it ends.
 
 Port timing
 -----------
 
-Each budget below is the part of the period that belongs to the neighbour. It is
-counted from the mean arrival of the clock at the block's port registers. An input
-budget is the latest arrival of the neighbour's signal at the pin, and an output budget
-is the time that the neighbour needs after the pin.
+Each budget below is the part of the period that belongs to the neighbour. It is counted
+from the mean clock arrival at the block's registers. An input budget is the latest
+arrival of the neighbour's signal at the pin, and an output budget is the time that the
+neighbour needs after the pin.
 
 .. list-table::
    :header-rows: 1
@@ -127,36 +256,77 @@ is the time that the neighbour needs after the pin.
      - Budget
    * - ``ing_valid``, ``ing_sync``, ``ing_data``
      - ``clk``
-     - functional
+     - functional and scan shift
      - input 260 ps
    * - ``fft_ready``
      - ``clk``
-     - functional
+     - functional and scan shift
      - input 370 ps
    * - ``fft_valid``, ``fft_data``, ``fft_stream``, ``fft_symbol``, ``fft_first``,
        ``fft_last``
      - ``clk``
-     - functional
+     - functional and scan shift
      - output 300 ps
    * - all ``apb_`` ports
      - ``pclk``
-     - functional
+     - functional and scan shift
      - input 4.5 ns, output 4.5 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - both
+     - ``clk``
      - scan shift
      - input 2 ns, output 2 ns
 
-The budgets hold only if every input is driven by a BUFx4_ASAP7_75t_R or a stronger
-cell at the pin, and if no output sees more than 4 fF. That load is about 20 um of M4
-and one small gate input, so the neighbour's receiving register or buffer must sit at
-the edge.
+The budgets hold only if every input is driven by a ``BUFx4_ASAP7_75t_R`` or a stronger
+cell at the pin, and if no output sees more than 4 fF. Every port also has a minimum
+delay of zero, against which the hold slack below is measured.
 
-Every port except ``fft_ready`` has a register of its own inside the block. ``fft_ready``
-drives the output FIFO's read pointer and the load enables of the output registers
-directly, which leaves about 310 ps inside the block at SS. The FFT engine must therefore
-drive ``fft_ready`` from a register close to the south edge. The block has no
-combinational path from an input to an output.
+The view check times the ports once with the SS and FF Liberty models in a top level and
+once flat with the netlist and the parasitics of the same corner. The table gives the
+worst slack of each interface.
+
+.. list-table:: Port slack, flat and with the Liberty model (route_18, view check, scripts/check_views.py)
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS, flat (ps)
+     - Setup at SS, model (ps)
+     - Hold at FF, flat (ps)
+     - Hold at FF, model (ps)
+   * - ingress
+     - 173.5
+     - 173.8
+     - 17.5
+     - 18.0
+   * - emission
+     - 146.0
+     - 146.3
+     - 53.7
+     - 53.7
+   * - ``fft_ready``
+     - 16.3
+     - 16.2
+     - 29.2
+     - 30.3
+   * - APB
+     - 5,018.8
+     - 5,017.7
+     - 8.9
+     - 7.6
+
+The model agrees with the flat timing within 1.7 ps in every case above. The check fails
+on one item, the hold of ``fft_ready`` at SS, where the model reads 76.2 ps and the flat
+timing 81.5 ps. That is 5.2 ps against the check's limit of 5 ps, and the model is the
+more pessimistic of the two, so a chip timed with it sees less hold margin than the
+block has.
+
+Every port except ``fft_ready`` has a register of its own inside the block.
+``fft_ready`` drives the output FIFO's read pointer and the load enables of the output
+registers directly, which leaves it the least setup slack of any port. The FFT engine
+must therefore drive ``fft_ready`` from a register close to the south edge. The block has
+no combinational path from an input to an output.
+
+The sign-off's own slack and port skew figures of route_18 are not given here yet,
+because its whole sign-off run had not finished when these notes were written.
 
 Interrupt
 ---------
@@ -166,41 +336,128 @@ overrun flag enabled in ``IRQ_ENABLE`` is set in ``IRQ_STATUS``, and falls once 
 flag is left set. It is held low during an APB reset and for three ``pclk`` cycles after
 it. If your interrupt controller runs on another clock, it must synchronize the level.
 
+Power
+-----
+
+The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and ``VSS``
+48, each 1.6 um wide, running north to south from 2.151 um to 120.969 um above the die's
+south edge (route_18, abstract). Straps of one net stand 10 um apart, and the two nets
+alternate every 5 um.
+
+The memories have abstract Liberty views only, which the kit provides for the typical
+corner. Every figure that includes them is an estimate.
+
+.. list-table:: Leakage at TT after the Vt recovery (route_18, Vt recovery stage)
+   :header-rows: 1
+
+   * - Group
+     - Leakage (uW)
+   * - sequential cells
+     - 8.8
+   * - combinational cells
+     - 12.5
+   * - clock network
+     - 50.3
+   * - logic cells in all
+     - 71.5
+   * - memories (estimate)
+     - 2,449.1
+   * - block (estimate)
+     - 2,520.6
+
+The clock report of route_18 gives the same 50.3 uW at TT for the 5,904 cells of the
+clock network.
+
+The specification limits the block's static IR drop to 3% of the supply on each rail,
+counted from the M9 pins. The drop of the chip grid up to those pins adds to the block's
+own. The power on the workload and the IR drop of route_18 are not given here yet, for
+the same reason as the sign-off's slack.
+
 Scan
 ----
 
-The block has 12 scan chains, balanced to within one flop, with ``scan_en``,
-``scan_in[11:0]`` and ``scan_out[11:0]``. Hold ``scan_en`` low in functional mode. The
-chains are stitched after placement, and a chain that passes from one clock domain to the
-other has a lockup latch, so you can shift all 12 chains at once with both clocks driven
-from the tester clock.
+The block has 12 scan chains with ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``.
+Hold ``scan_en`` low in functional mode, where it is the shift enable and the test enable
+of every clock gate. The chains are stitched after placement, and they hold 17,680 flops.
+
+.. list-table:: Scan chains (route_18, scan flush, scripts/scan_flush.sh)
+   :header-rows: 1
+
+   * - Chains
+     - Flops in each
+     - Output against input
+   * - 0 to 3
+     - 1,474
+     - not inverted
+   * - 4 to 11
+     - 1,473
+     - inverted
+
+Chain 0 is the only chain that passes through the ``pclk`` domain, and it has a lockup
+latch at each crossing. ``scan_lockup_0_309`` is clocked from ``clk`` and passes the
+chain into the APB registers, and ``scan_lockup_0_447`` is clocked from ``pclk`` and
+passes it back (route_18, netlist). You can therefore shift all 12 chains at once with
+both clocks driven from the tester clock.
+
+The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
+It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
+flush of route_18 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
+
+Coefficient memory abstract
+---------------------------
+
+The coefficient memory (``u_config.u_coef.u_mem``, a ``fakeregfile_128x64``) is placed
+and routed from a run-time copy of the kit's abstract, not from the kit's own. In the
+kit's abstract the 44 ``VDD`` and 44 ``VSS`` straps on M4 start 0.048 um from the
+memory's west edge, 24 nm past its 24 nm signal pins on the same edge, which leaves no
+legal access to the pins. The first routing runs ended with 447 of their 453 router
+markers on this memory's pin edge, all corner spacing between a pin wire and a strap
+(run record "Routing, first runs"). The copy starts the straps 0.096 um from the edge,
+as the kit's ``fakeregfile_64x64`` does, and changes nothing else. The routes that
+followed, which read the copy, ended with no router marker (run record "Routing,
+second runs", section "Coefficient memory abstract"). ``scripts/regfile_lef.py`` writes the copy and stops
+if it does not find exactly those straps.
+
+The memory's owner must confirm that the real memory keeps its M4 supply straps at least
+0.096 um from the pin edge. If it does not, the block's pin access at that memory is not
+valid and the block must be routed again with the real abstract.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed database into the level's build
-directory.
+``make views`` builds the views from the final routed database into the views folder of
+the build. ``make check_views`` checks them against each other and the layout, and
+``make manifest`` lists the files that are not kept in the repository with their sizes
+and checksums. The views folder's own notes (Pisces-RSB hand-off views) describe each
+view in detail.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-   * - GDS
-     - layout of the block with the kit's cell layouts merged in
-   * - LEF
-     - outline, pins and routing obstructions, for placing the block
-   * - Liberty at SS, TT and FF
-     - timing model of the ports
-   * - netlist
-     - final Verilog netlist with the scan chains
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - constraints of the functional and the scan shift modes
+     - File
+   * - abstract
+     - ``pisces_rsb.lef``
+   * - timing models at SS, TT and FF
+     - ``pisces_rsb_ss.lib``, ``pisces_rsb_tt.lib``, ``pisces_rsb_ff.lib``
+   * - netlist for simulation and equivalence
+     - ``pisces_rsb.v``
+   * - netlist with supply pins, for the chip's LVS
+     - ``pisces_rsb_pg.v``
+   * - parasitics at SS, TT and FF
+     - ``pisces_rsb_ss.spef``, ``pisces_rsb_tt.spef``, ``pisces_rsb_ff.spef``
+   * - standalone constraints of the functional and the scan shift mode
+     - ``pisces_rsb_func.sdc``, ``pisces_rsb_shift.sdc``
+   * - Vt mix of the final layout
+     - ``pisces_rsb_vt_mix.rpt``
+   * - layout with the kit's cell layouts merged in
+     - ``final.gds``
 
-The kit has no layout for the three memories (fakeram_256x128, fakeregfile_64x64 and
-fakeregfile_128x64), so the GDS refers to them by cell name, and you resolve them at the
-chip level. Their Liberty views exist only for the typical corner, so the block's timing
-at SS and FF uses the typical memory timing with a 10% derate, and the block's Liberty
-models at SS and FF are estimates in that respect.
+The repository keeps the abstract, the timing models, the constraints and the Vt mix.
+The netlists, the parasitics and the GDS are handed off from the build.
+
+The kit has no layout for the three memories (``fakeram_256x128``,
+``fakeregfile_64x64`` and ``fakeregfile_128x64``), so the GDS refers to them by cell
+name and you resolve them at the chip level. Their Liberty views exist only for the
+typical corner, so the block's timing at SS and FF uses the typical memory timing with a
+10% derate, and the block's timing models at SS and FF are estimates in that respect.
