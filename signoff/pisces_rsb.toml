@@ -133,3 +133,49 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address bits below the 32-bit word, which the interface document says are ignored"
+
+# Planted faults of the design review
+[[fault]]
+name = "r1_slot_kept"
+patch = "tests/cases/r1_slot_kept.patch"
+fails = "bench"
+
+[[fault]]
+name = "r2_ready_registered"
+patch = "tests/cases/r2_ready_registered.patch"
+fails = "bench"
+
+[[fault]]
+name = "r4_converter_wraps"
+patch = "tests/cases/r4_converter_wraps.patch"
+fails = "bench"
+
+[[fault]]
+name = "r5_busy_settings"
+patch = "tests/cases/r5_busy_settings.patch"
+fails = "bench"
+
+[[fault]]
+name = "r7_completion_order"
+patch = "tests/cases/r7_completion_order.patch"
+fails = "bench"
+
+[[fault]]
+name = "r11_queue_overwrite"
+patch = "tests/cases/r11_queue_overwrite.patch"
+fails = "bench"
+
+[[fault]]
+name = "r13_no_hold_off"
+patch = "tests/cases/r13_no_hold_off.patch"
+fails = "bench"
+
+[[fault]]
+name = "r15_bank_blocked"
+patch = "tests/cases/r15_bank_blocked.patch"
+fails = "bench"
+
+[[fault]]
+name = "r16_drop_continues"
+patch = "tests/cases/r16_drop_continues.patch"
+fails = "bench"
