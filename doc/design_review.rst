@@ -12,6 +12,11 @@ A high severity means that data are lost or emitted wrong in normal use. A mediu
 severity means that a budget, a reset window or a flow step fails in a case that the
 plan had to handle.
 
+Each high-severity finding is also kept as a planted fault in the sign-off
+configuration, a patch to the RTL that undoes its fix. The sign-off's faults check
+applies each patch to a copy of the project and expects the bench to fail, and the last
+column names the planted fault beside the run that catches it.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 34 8 30 14
@@ -29,7 +34,8 @@ plan had to handle.
      - high
      - The slot records which symbol it holds. A symbol discarded by a sync, an overrun
        or a disable frees its slot once its staging writes already issued have retired.
-     - ``sync_discard``, ``overrun`` and the buffer model check
+     - ``sync_discard``, ``overrun`` and the buffer model check; planted fault
+       ``r1_slot_kept`` caught by ``sync_discard``
    * - R2. A registered ``fft_ready`` loses beats or halves the rate
      - ``fft_ready`` is 1 1 1 1 1 0 1 1 in cycles 0 to 7. With ready taken from a
        register, the beat on the port in cycle 5 is replaced although ready is low, and
@@ -40,7 +46,8 @@ plan had to handle.
        pointer and the output registers' load enables, with about 310 ps left at SS after
        its 370 ps input budget.
      - ``ready_random``, the goal symbol_lane_cycles in ``workload``, and the setup slack
-       of the ``fft_ready`` paths at SS
+       of the ``fft_ready`` paths at SS; planted fault ``r2_ready_registered`` caught by
+       ``ready_random`` and five other runs
    * - R3. An output FIFO as deep as the read pipeline leaves gaps
      - With 14 cycles from read issue to the FIFO and pops seen one cycle late, the
        credit loop is 15 cycles long and holds 14 credits. A 4,096-point symbol then
@@ -58,7 +65,8 @@ plan had to handle.
      - high
      - The converter saturates sine and cosine to plus or minus 16,383 in the model and
        the RTL.
-     - ``phases``, and the model's own comparison with a floating-point reference
+     - ``phases``, and the model's own comparison with a floating-point reference;
+       planted fault ``r4_converter_wraps`` caught by ``phases`` and every other run
    * - R5. Setting changes reach symbols already queued
      - Symbol k of a stream is complete and waits on ``fft_ready`` low. Software
        disables the stream, sets N = 2,048, a new base page and new coefficients, and
@@ -71,7 +79,8 @@ plan had to handle.
        address. Writes to ``FORMAT``, ``REGION``, a prefix table or the coefficients
        complete with ``apb_pslverr`` and no effect unless the stream is idle, as judged
        by the core (R13). A new control word applies from the next symbol.
-     - ``fcw_step``, ``busy_writes``
+     - ``fcw_step``, ``busy_writes``; planted fault ``r5_busy_settings`` caught by
+       ``busy_writes``
    * - R6. The APB side cannot see the core reset at once
      - The core runs two ``clk`` cycles after ``rst_n`` rises, but the ``pclk`` side
        learns of it 20 to 30 ns later, so an access in the first ``pclk`` cycle fails
@@ -94,7 +103,8 @@ plan had to handle.
      - The scheduler serves the stream with the least slack first. Region sizes follow
        from the stream's average input rate, as derived in the specification. The claim
        of a sustained two samples a cycle was withdrawn.
-     - ``workload`` (no overrun at aligned completions), ``overrun``
+     - ``workload`` (no overrun at aligned completions), ``overrun``; planted fault
+       ``r7_completion_order`` caught by ``overrun``
    * - R8. At two lanes, staging double-books the lanes
      - At two lanes an emission word holds the lanes for two cycles. A staging read in
        the second cycle reaches the lanes while they still work on samples 2 and 3 of
@@ -134,7 +144,8 @@ plan had to handle.
      - The queue holds four descriptors per stream. A full queue at the start of a
        symbol is the third overrun condition, with the same discard, flag and counter as
        the other two.
-     - ``desc_full``
+     - ``desc_full``; planted fault ``r11_queue_overwrite`` caught by ``desc_full`` and
+       ``overrun``
    * - R12. A 32-bit write to a 64-bit coefficient word had no defined effect on the
        other half
      - Software writes coefficients 0 and 1 of a stream. Without a rule, the write
@@ -154,7 +165,7 @@ plan had to handle.
        writes ask the core first. ``apb_pready`` stays low for three ``pclk`` cycles after
        the APB reset ends, so the copy of the core reset and the handshake synchronizers
        hold true values before the first access.
-     - ``reset_apb``
+     - ``reset_apb``; planted fault ``r13_no_hold_off`` caught by ``reset_apb``
    * - R14. A write reported as having no effect could be carried out after a short
        ``rst_n`` pulse
      - An APB write is waiting for the core when ``rst_n`` is pulsed low for a few
@@ -174,7 +185,8 @@ plan had to handle.
        overruns (the workload run lost symbol 2 of two streams).
      - high
      - The bank is blocked only in cycles in which staging can issue.
-     - ``workload``, ``ready_random``
+     - ``workload``, ``ready_random``; planted fault ``r15_bank_blocked`` caught by
+       ``workload``, ``ready_random`` and five other runs
    * - R16. A sync in a dropped prefix left the ingress counting dropped samples
      - With W equal to the prefix of entry 0, a sync arrives while the ingress drops the
        prefix of the next symbol. The sync sample is kept sample 0 and is pushed, but the
@@ -182,7 +194,8 @@ plan had to handle.
        never leaves the queue and the stream stops.
      - high
      - A kept sample always ends the dropped part.
-     - ``sync_discard`` (rapid syncs at W equal to the prefix)
+     - ``sync_discard`` (rapid syncs at W equal to the prefix); planted fault
+       ``r16_drop_continues`` caught by ``sync_discard`` and ``desc_full``
    * - R17. A discarded symbol holds its descriptor until the symbols ahead of it leave
      - A symbol waits for ``fft_ready`` and two symbols behind it are discarded by syncs.
        Their descriptors still count towards the four, so the next start is refused as
