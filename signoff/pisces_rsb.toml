@@ -134,6 +134,27 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address bits below the 32-bit word, which the interface document says are ignored"
 
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/pisces_rsb.lef"
+built = "$build/views/pisces_rsb.lef"
+
+[[rebuilt]]
+committed = "views/pisces_rsb_*.lib"
+built = "$build/views/pisces_rsb_*.lib"
+
+[[rebuilt]]
+committed = "views/pisces_rsb_func.sdc"
+built = "$build/views/pisces_rsb_func.sdc"
+
+[[rebuilt]]
+committed = "views/pisces_rsb_shift.sdc"
+built = "$build/views/pisces_rsb_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pisces_rsb_vt_mix.rpt"
+built = "$build/views/pisces_rsb_vt_mix.rpt"
+
 # Planted faults of the design review
 [[fault]]
 name = "r1_slot_kept"
