@@ -307,6 +307,8 @@ model:
 # the listed misses by the sign-off's own placement, macro, grid, routing and
 # slack checks, and the placed layout to its constraints by the early run.
 SIGNOFF_CONFIG := signoff/pisces_rsb.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_LAYOUT := placement,macros,grid,routing,slack
 
@@ -338,7 +340,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -k scan_flush xcheck NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 
 clean:
