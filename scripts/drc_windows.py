@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# DRC window coverage over sign-off draws
+
+import argparse
+import collections
+import glob
+import json
+import math
+import os
+import sys
+
+import klayout.db as db
+
+CELL_LAYERS = {(1, 0), (2, 0), (100, 0)}
+
+
+def fail(message):
+    print(f"drc_windows: FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that ran drc")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--window", type=float, default=10.0)
+    args = parser.parse_args()
+
+    # The die is cut into windows of at most the window size, evenly.
+    columns = math.ceil(args.die[0] / args.window)
+    rows = math.ceil(args.die[1] / args.window)
+    pitch_x = args.die[0] / columns
+    pitch_y = args.die[1] / rows
+    union = set()
+    judged_total = 0
+    stock = collections.Counter()
+    for run in args.runs:
+        report_path = os.path.join(run, "report.json")
+        if not os.path.exists(report_path):
+            fail(f"no report in {run}")
+        with open(report_path) as handle:
+            report = json.load(handle)
+        drc = report["checks"].get("drc")
+        if drc is None:
+            fail(f"{run} did not run drc")
+        judged = drc["figures"]["drc_violations"]["value"]
+        judged_total += judged
+
+        # place each window by the middle of its cut
+        # A cut holds every shape that touches its window, so wires that run
+        # through stretch some layers far beyond it. The window is taken as
+        # the extent of the cells' fin, well and boundary layers where they
+        # fill at least half of it, and as the median extent of the busy
+        # layers elsewhere, as over the memories.
+        windows = set()
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            fail(f"no window cuts in {run}")
+        for path in files:
+            layout = db.Layout()
+            layout.read(path)
+            top = layout.top_cell()
+            extents = []
+            for layer in layout.layer_indexes():
+                info = layout.get_info(layer)
+                if (info.layer, info.datatype) in CELL_LAYERS and top.shapes(layer).size():
+                    extent = top.dbbox_per_layer(layer)
+                    if extent.width() > 0.5 * pitch_x and extent.height() > 0.5 * pitch_y:
+                        extents.append((extent.left, extent.bottom, extent.right, extent.top))
+            if not extents:
+                for layer in layout.layer_indexes():
+                    if top.shapes(layer).size() >= 50:
+                        extent = top.dbbox_per_layer(layer)
+                        extents.append((extent.left, extent.bottom, extent.right, extent.top))
+            if not extents:
+                fail(f"no layer with shapes in window cut {path}")
+            left, bottom, right, top_edge = (sorted(values)[len(values) // 2] for values in zip(*extents))
+            middle_x = (left + right) / 2
+            middle_y = (bottom + top_edge) / 2
+            windows.add((int(middle_x // pitch_x), int(middle_y // pitch_y)))
+        if len(windows) != len(files):
+            fail(f"{run}: {len(files)} cuts fall in {len(windows)} windows")
+        new = windows - union
+        union |= windows
+
+        violations = os.path.join(run, "drc", "violations.txt")
+        with open(violations) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    stock[words[0]] += 1
+        print(f"drc_windows: {run}: {drc['status']}, {judged} judged markers, {len(windows)} windows, "
+              f"{len(new)} new, {len(union)} of {columns * rows} in all ({100.0 * len(union) / (columns * rows):.1f}%)")
+
+    print(f"drc_windows: {len(union)} of {columns * rows} windows checked in {len(args.runs)} draws, "
+          f"{judged_total} judged markers")
+    print("drc_windows: markers in rules that stock blocks break too: "
+          + ", ".join(f"{rule} {count}" for rule, count in stock.most_common()))
+    unchecked = sorted(set((column, row) for column in range(columns) for row in range(rows)) - union)
+    print(f"drc_windows: {len(unchecked)} windows not checked")
+    return 1 if judged_total else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
