@@ -304,13 +304,15 @@ model:
 
 # continuous integration
 # The functional checks run beside the flow. The routed layout is then held to
-# the listed misses by the sign-off's own placement, macro, grid, routing and
-# slack checks, and the placed layout to its constraints by the early run.
+# the listed misses by the sign-off's own placement, macro, grid, routing,
+# slack and equivalence checks, and the placed layout to its constraints by
+# the early run. The own equivalence run (make equiv) gives no answer on the
+# netlist with copied clock gates, so CI takes the sign-off's.
 SIGNOFF_CONFIG := signoff/pisces_rsb.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_LAYOUT := placement,macros,grid,routing,slack
+CI_LAYOUT := placement,macros,grid,routing,slack,equiv
 
 ci:
 	@echo "ci: functional checks and the flow side by side"
@@ -327,8 +329,6 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j 8 --out build/signoff/ci_layout
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check_floorplan
-	@echo "ci: equivalence of the routed netlist with the RTL"
-	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	@echo "ci: every check passed"
 
 # full sign-off from a clean build, with the project's own checks
