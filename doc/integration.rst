@@ -325,8 +325,8 @@ registers directly, which leaves it the least setup slack of any port. The FFT e
 must therefore drive ``fft_ready`` from a register close to the south edge. The block has
 no combinational path from an input to an output.
 
-The sign-off's own slack and port skew figures of route_18 are not given here yet,
-because its whole sign-off run had not finished when these notes were written.
+The sign-off's worst slack per mode and corner and its port register skew are not yet
+given for route_18.
 
 Interrupt
 ---------
@@ -344,8 +344,8 @@ The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and
 south edge (route_18, abstract). Straps of one net stand 10 um apart, and the two nets
 alternate every 5 um.
 
-The memories have abstract Liberty views only, which the kit provides for the typical
-corner. Every figure that includes them is an estimate.
+The kit's memory models give leakage and power at the typical corner only, so every
+figure that includes the memories is an estimate.
 
 .. list-table:: Leakage at TT after the Vt recovery (route_18, Vt recovery stage)
    :header-rows: 1
@@ -370,8 +370,8 @@ clock network.
 
 The specification limits the block's static IR drop to 3% of the supply on each rail,
 counted from the M9 pins. The drop of the chip grid up to those pins adds to the block's
-own. The power on the workload and the IR drop of route_18 are not given here yet, for
-the same reason as the sign-off's slack.
+own, so your chip budget must leave room for both. The sign-off's power on the workload
+and its IR drop per rail are not yet given for route_18.
 
 Scan
 ----
@@ -411,12 +411,12 @@ and routed from a run-time copy of the kit's abstract, not from the kit's own. I
 kit's abstract the 44 ``VDD`` and 44 ``VSS`` straps on M4 start 0.048 um from the
 memory's west edge, 24 nm past its 24 nm signal pins on the same edge, which leaves no
 legal access to the pins. The first routing runs ended with 447 of their 453 router
-markers on this memory's pin edge, all corner spacing between a pin wire and a strap
-(run record "Routing, first runs"). The copy starts the straps 0.096 um from the edge,
-as the kit's ``fakeregfile_64x64`` does, and changes nothing else. The routes that
-followed, which read the copy, ended with no router marker (run record "Routing,
-second runs", section "Coefficient memory abstract"). ``scripts/regfile_lef.py`` writes the copy and stops
-if it does not find exactly those straps.
+markers on this memory's pin edge, all corner spacing between a pin wire and a strap (run
+record "Routing, first runs"). The copy starts the straps 0.096 um from the edge, as the
+kit's ``fakeregfile_64x64`` does, and changes nothing else. The routes that followed,
+which read the copy, ended with no router marker (run record "Routing, second runs",
+section "Coefficient memory abstract"). ``scripts/regfile_lef.py`` writes the copy and
+stops if it does not find exactly those straps.
 
 The memory's owner must confirm that the real memory keeps its M4 supply straps at least
 0.096 um from the pin edge. If it does not, the block's pin access at that memory is not
