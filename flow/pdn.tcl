@@ -10,9 +10,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails on M1 and M2 follow the rows and M5 straps cross them. M7 straps stand
-# over the M5 straps, M6 straps join the two every 21.6 um, and the mesh on
-# M8 and M9 carries the supply, with the M9 straps as the block's supply pins.
+# Rails on M1 and M2 follow the rows and M5 straps cross them every 5.4 um,
+# since the rails are thin and the clock tree's buffers and gate copies draw
+# much of their current in the row bands. M7 straps stand over every other
+# pair of M5 straps, M6 straps join the two every 21.6 um, and the mesh on M8
+# and M9 carries the supply, with the M9 straps as the block's supply pins.
 # Each layer has straps of its own, so no via stack leaves a wide pad on M6
 # or M7. M6 is the only horizontal layer over the memories and in the row
 # bands it carries much of the horizontal routing, so its straps stay sparse.
@@ -24,7 +26,7 @@ add_pdn_stripe -grid core_grid -layer M5 -width $row_strap_width \
 add_pdn_stripe -grid core_grid -layer M6 -width $cross_strap_width \
     -spacing [expr {$cross_strap_pitch / 2 - $cross_strap_width}] -pitch $cross_strap_pitch -offset 2.0
 add_pdn_stripe -grid core_grid -layer M7 -width $upper_strap_width \
-    -spacing [expr {$row_strap_pitch / 2 - $upper_strap_width}] -pitch $row_strap_pitch \
+    -spacing [expr {$row_strap_pitch / 2 - $upper_strap_width}] -pitch $upper_strap_pitch \
     -offset [expr {1.0 + ($row_strap_width - $upper_strap_width) / 2}]
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width \
     -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0

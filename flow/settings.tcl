@@ -80,7 +80,8 @@ set supply_pin_layer M9
 # 0.544 um; the rules cap M6 and M7 shapes at 0.64 um across).
 set rail_width 0.018
 set row_strap_width 0.12
-set row_strap_pitch 10.8
+set row_strap_pitch 5.4
+set upper_strap_pitch 10.8
 set cross_strap_width 0.288
 set upper_strap_width 0.544
 set cross_strap_pitch 21.6

@@ -22,9 +22,12 @@ set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # setup slack that every swapped cell keeps at the slow corner, in ps
-set keep_slack 12.0
+# The sign-off's timing reads less slack than this stage's on paths through
+# swapped cells: on route_18, keeping 12 ps here left 5.1 ps at sign-off,
+# where 18.6 ps stood before the swaps. Each swapped cell keeps 30 ps.
+set keep_slack 30.0
 # slack bands, widest first; each band's cells are swapped together
-set bands {400 200 120 80 60 45 35 28 22 17 12}
+set bands {400 200 120 80 60 45 35 28 22 17 12 0}
 
 proc leakage_tt {} {
     # design_power: internal, switching, leakage, total for the whole design,
