@@ -16,3 +16,4 @@ route_14,9dfee9d,route,25.0,0.0,3.3,1,0,58669,61.8,77763,up to two edges one tra
 route_15,1744e69,route,24.0,0.0,0.1,2,0,58669,,,scan stitch keeps lockup latches off synchronizer first stages; 0 router DRC; crossings and structure pass at sign-off
 route_16,369ce0a,route,29.5,0.0,1.7,0,0,56608,64.0,77197,frozen outline 476.496 x 118.800 um; grid with own M6 and M7 straps and a 10 um mesh; Vt recovery to RVT 84.4%; whole sign-off fails only on stale pending rows (IR 1.82%, DRC 0, hold +0.96 ps)
 route_17,130e55b,route,29.4,0.0,9.7,0,0,56608,64.4,79956,ECO keeps 5 ps of hold at every corner (3341 cells changed, 6468 nets rerouted, 0 router DRC); after Vt recovery setup +12.2 ps at SS and RVT 84.8%
+route_18,864be06,route,14.4,0.0,-3.6,0,0,56608,65.7,80459,clock tree built from the registers up (eight stages; gate copies as leaf drivers; Vt balance at the tree and after routing); clock report SS insertion 339.6 ps skew 33.6 ps; balance and ECO (2085 cells changed) end at setup 12.5 ps and hold 9.1 ps; after Vt recovery setup 12.0 ps at SS and RVT 79.7%
