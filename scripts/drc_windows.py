@@ -48,10 +48,11 @@ def main():
 
         # place each window by the middle of its cut
         # A cut holds every shape that touches its window, so wires that run
-        # through stretch some layers far beyond it. The window is taken as
-        # the extent of the cells' fin, well and boundary layers where they
-        # fill at least half of it, and as the median extent of the busy
-        # layers elsewhere, as over the memories.
+        # through stretch some layers far beyond it, and a cut over a memory
+        # holds little but the edge of a row band. The window is the median
+        # middle of the layers whose extent is about one window in both
+        # directions, and otherwise the extent of the cells' layers or the
+        # median extent of the busy layers.
         windows = set()
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
@@ -62,11 +63,17 @@ def main():
             top = layout.top_cell()
             extents = []
             for layer in layout.layer_indexes():
-                info = layout.get_info(layer)
-                if (info.layer, info.datatype) in CELL_LAYERS and top.shapes(layer).size():
-                    extent = top.dbbox_per_layer(layer)
-                    if extent.width() > 0.5 * pitch_x and extent.height() > 0.5 * pitch_y:
-                        extents.append((extent.left, extent.bottom, extent.right, extent.top))
+                extent = top.dbbox_per_layer(layer)
+                if not extent.empty() and 0.7 * pitch_x <= extent.width() <= 1.6 * pitch_x \
+                        and 0.7 * pitch_y <= extent.height() <= 1.6 * pitch_y:
+                    extents.append((extent.left, extent.bottom, extent.right, extent.top))
+            if not extents:
+                for layer in layout.layer_indexes():
+                    info = layout.get_info(layer)
+                    if (info.layer, info.datatype) in CELL_LAYERS and top.shapes(layer).size():
+                        extent = top.dbbox_per_layer(layer)
+                        if extent.width() > 0.5 * pitch_x and extent.height() > 0.5 * pitch_y:
+                            extents.append((extent.left, extent.bottom, extent.right, extent.top))
             if not extents:
                 for layer in layout.layer_indexes():
                     if top.shapes(layer).size() >= 50:
