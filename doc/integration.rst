@@ -10,9 +10,11 @@ short wires. What the block does at its ports and registers is given in the inte
 document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
-The figures in these notes belong to the layout route_18, built by
-``make final gds views`` at commit 864be06. Each table names the report that gave its
-figures.
+The figures in these notes belong to route_19, the final layout, built by
+``make final gds views`` at commit e9bfb4f. The release run rebuilt the same layout, down
+to an identical DEF, from a clean checkout of the release commit 9933963, and ran the
+project's own checks and the sign-off on it. Each table names its run and the report
+that gave its figures.
 
 Two instances
 -------------
@@ -34,7 +36,7 @@ Pins
 The pins are placed by edge as below. Positions are pin centres, measured along the north
 and south edges from the die's west edge and along the west edge from its south edge.
 
-.. list-table:: Signal pins (route_18, abstract)
+.. list-table:: Signal pins (route_19, abstract)
    :header-rows: 1
 
    * - Edge and layer
@@ -115,7 +117,7 @@ the block's constraints assume. The early to late spread runs from the earliest 
 of the early analysis to the latest of the late one. ``clk`` has 17,561 such pins and
 ``pclk`` 138.
 
-.. list-table:: Clock insertion and skew (route_18, clock report, scripts/report_clock.tcl)
+.. list-table:: Clock insertion and skew (route_19, clock report, scripts/report_clock.tcl)
    :header-rows: 1
 
    * - Clock
@@ -125,37 +127,37 @@ of the early analysis to the latest of the late one. ``clk`` has 17,561 such pin
      - Early to late spread (ps)
    * - ``clk``
      - SS
-     - 339.6
-     - 33.6
-     - 50.2
+     - 334.7
+     - 32.0
+     - 48.9
    * - ``clk``
      - TT
-     - 278.9
-     - 39.0
-     - 51.2
+     - 273.9
+     - 34.6
+     - 47.0
    * - ``clk``
      - FF
-     - 247.8
-     - 44.3
-     - 53.6
+     - 243.0
+     - 39.6
+     - 49.1
    * - ``pclk``
      - SS
-     - 136.3
-     - 2.5
-     - 11.0
+     - 138.6
+     - 3.0
+     - 11.5
    * - ``pclk``
      - TT
-     - 99.5
-     - 2.0
-     - 8.7
+     - 99.1
+     - 1.6
+     - 8.1
    * - ``pclk``
      - FF
-     - 79.4
-     - 2.1
-     - 7.1
+     - 78.0
+     - 1.9
+     - 6.5
 
-The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew.
-It sets none at TT or FF.
+The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew,
+and route_19 meets both. It sets none at TT or FF.
 
 The Liberty views give each clock pin's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, indexed by the transition at the pin. They count from an ideal
@@ -164,7 +166,7 @@ the report. The table gives them for a rising edge with a 20 ps transition, besi
 mean arrival at the block's registers that the functional SDC view states in its header.
 That mean carries the constraints' driver and OCV derate.
 
-.. list-table:: Clock pin insertion (route_18, Liberty views and functional SDC view)
+.. list-table:: Clock pin insertion (route_19, Liberty views and functional SDC view)
    :header-rows: 1
 
    * - Clock
@@ -174,40 +176,40 @@ That mean carries the constraints' driver and OCV derate.
      - Register mean, SDC header (ps)
    * - ``clk``
      - SS
-     - 281.7
-     - 327.0
-     - 309.8
+     - 278.3
+     - 321.5
+     - 305.1
    * - ``clk``
      - TT
-     - 222.5
-     - 268.8
-     - 247.5
+     - 221.6
+     - 263.6
+     - 243.8
    * - ``clk``
      - FF
-     - 189.9
-     - 238.9
-     - 214.6
+     - 189.1
+     - 233.8
+     - 211.5
    * - ``pclk``
      - SS
-     - 101.3
-     - 111.4
-     - 130.9
+     - 100.3
+     - 110.9
+     - 130.1
    * - ``pclk``
      - TT
-     - 76.9
-     - 84.5
-     - 94.8
+     - 75.5
+     - 83.0
+     - 93.4
    * - ``pclk``
      - FF
-     - 63.2
-     - 69.5
-     - 75.0
+     - 61.5
+     - 67.6
+     - 73.4
 
 Balance your clock tree to the Liberty figures at the transition that your tree delivers
 at each pin, the maximum for late and the minimum for early arrivals, as you would for
 any sink with that much insertion. The port budgets below count from the mean arrival at
 the block's registers, so the registers of the front end and the FFT engine must see
-their clock at about that time. The ``pclk`` pin presents 11.3 fF at SS in the Liberty
+their clock at about that time. The ``pclk`` pin presents 11.2 fF at SS in the Liberty
 view, most of it the wire to the block's first ``pclk`` buffer, against 2.8 fF at the
 ``clk`` pin.
 
@@ -284,7 +286,7 @@ The view check times the ports once with the SS and FF Liberty models in a top l
 once flat with the netlist and the parasitics of the same corner. The table gives the
 worst slack of each interface.
 
-.. list-table:: Port slack, flat and with the Liberty model (route_18, view check, scripts/check_views.py)
+.. list-table:: Port slack, flat and with the Liberty model (route_19, view check, scripts/check_views.py)
    :header-rows: 1
 
    * - Interface
@@ -293,31 +295,31 @@ worst slack of each interface.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - ingress
-     - 173.5
-     - 173.8
-     - 17.5
-     - 18.0
+     - 170.1
+     - 170.4
+     - 19.1
+     - 19.2
    * - emission
-     - 146.0
-     - 146.3
-     - 53.7
-     - 53.7
+     - 132.1
+     - 132.3
+     - 53.9
+     - 53.9
    * - ``fft_ready``
-     - 16.3
-     - 16.2
-     - 29.2
-     - 30.3
+     - 36.4
+     - 37.1
+     - 24.6
+     - 24.2
    * - APB
-     - 5,018.8
-     - 5,017.7
-     - 8.9
-     - 7.6
+     - 5,016.7
+     - 5,015.9
+     - 20.3
+     - 19.1
 
-The model agrees with the flat timing within 1.7 ps in every case above. The check fails
-on one item, the hold of ``fft_ready`` at SS, where the model reads 76.2 ps and the flat
-timing 81.5 ps. That is 5.2 ps against the check's limit of 5 ps, and the model is the
-more pessimistic of the two, so a chip timed with it sees less hold margin than the
-block has.
+The model agrees with the flat timing within 1.5 ps at every port slack that the check
+compares, with one exception. At SS the model gives ``fft_ready`` 67.0 ps of hold where
+the flat timing gives 75.7 ps, which is 8.7 ps apart against the check's limit of 5 ps,
+so the check fails on that item. The model is the more pessimistic of the two, so a chip
+timed with it sees less hold margin than the block has.
 
 Every port except ``fft_ready`` has a register of its own inside the block.
 ``fft_ready`` drives the output FIFO's read pointer and the load enables of the output
@@ -325,8 +327,8 @@ registers directly, which leaves it the least setup slack of any port. The FFT e
 must therefore drive ``fft_ready`` from a register close to the south edge. The block has
 no combinational path from an input to an output.
 
-The sign-off's worst slack per mode and corner and its port register skew are not yet
-given for route_18.
+The release sign-off's worst slack per mode and corner and its port register skew are not
+yet given here, because that run had not finished when these figures were entered.
 
 Interrupt
 ---------
@@ -341,37 +343,38 @@ Power
 
 The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and ``VSS``
 48, each 1.6 um wide, running north to south from 2.151 um to 120.969 um above the die's
-south edge (route_18, abstract). Straps of one net stand 10 um apart, and the two nets
+south edge (route_19, abstract). Straps of one net stand 10 um apart, and the two nets
 alternate every 5 um.
 
 The kit's memory models give leakage and power at the typical corner only, so every
 figure that includes the memories is an estimate.
 
-.. list-table:: Leakage at TT after the Vt recovery (route_18, Vt recovery stage)
+.. list-table:: Leakage at TT after the Vt recovery (route_19, Vt recovery stage)
    :header-rows: 1
 
    * - Group
      - Leakage (uW)
    * - sequential cells
-     - 8.8
+     - 8.7
    * - combinational cells
-     - 12.5
+     - 14.4
    * - clock network
-     - 50.3
+     - 52.7
    * - logic cells in all
-     - 71.5
+     - 75.7
    * - memories (estimate)
      - 2,449.1
    * - block (estimate)
-     - 2,520.6
+     - 2,524.8
 
-The clock report of route_18 gives the same 50.3 uW at TT for the 5,904 cells of the
+The clock report of route_19 gives the same 52.7 uW at TT for the 5,935 cells of the
 clock network.
 
 The specification limits the block's static IR drop to 3% of the supply on each rail,
 counted from the M9 pins. The drop of the chip grid up to those pins adds to the block's
-own, so your chip budget must leave room for both. The sign-off's power on the workload
-and its IR drop per rail are not yet given for route_18.
+own, so your chip budget must leave room for both. The release sign-off's power on the
+workload and its IR drop per rail are not yet given here, because that run had not
+finished when these figures were entered.
 
 Scan
 ----
@@ -380,7 +383,7 @@ The block has 12 scan chains with ``scan_en``, ``scan_in[11:0]`` and ``scan_out[
 Hold ``scan_en`` low in functional mode, where it is the shift enable and the test enable
 of every clock gate. The chains are stitched after placement, and they hold 17,680 flops.
 
-.. list-table:: Scan chains (route_18, scan flush, scripts/scan_flush.sh)
+.. list-table:: Scan chains (route_19, scan flush of the release run at commit 9933963, scripts/scan_flush.sh)
    :header-rows: 1
 
    * - Chains
@@ -394,14 +397,14 @@ of every clock gate. The chains are stitched after placement, and they hold 17,6
      - inverted
 
 Chain 0 is the only chain that passes through the ``pclk`` domain, and it has a lockup
-latch at each crossing. ``scan_lockup_0_309`` is clocked from ``clk`` and passes the
-chain into the APB registers, and ``scan_lockup_0_447`` is clocked from ``pclk`` and
-passes it back (route_18, netlist). You can therefore shift all 12 chains at once with
+latch at each crossing. ``scan_lockup_0_302`` is clocked from ``clk`` and passes the
+chain into the APB registers, and ``scan_lockup_0_440`` is clocked from ``pclk`` and
+passes it back (route_19, netlist). You can therefore shift all 12 chains at once with
 both clocks driven from the tester clock.
 
 The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
 It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
-flush of route_18 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
+flush of route_19 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
 
 Coefficient memory abstract
 ---------------------------
