@@ -17,3 +17,19 @@ route_15,1744e69,route,24.0,0.0,0.1,2,0,58669,,,scan stitch keeps lockup latches
 route_16,369ce0a,route,29.5,0.0,1.7,0,0,56608,64.0,77197,frozen outline 476.496 x 118.800 um; grid with own M6 and M7 straps and a 10 um mesh; Vt recovery to RVT 84.4%; whole sign-off fails only on stale pending rows (IR 1.82%, DRC 0, hold +0.96 ps)
 route_17,130e55b,route,29.4,0.0,9.7,0,0,56608,64.4,79956,ECO keeps 5 ps of hold at every corner (3341 cells changed, 6468 nets rerouted, 0 router DRC); after Vt recovery setup +12.2 ps at SS and RVT 84.8%
 route_18,864be06,route,14.4,0.0,-3.6,0,0,56608,65.7,80459,clock tree built from the registers up (eight stages; gate copies as leaf drivers; Vt balance at the tree and after routing); clock report SS insertion 339.6 ps skew 33.6 ps; balance and ECO (2085 cells changed) end at setup 12.5 ps and hold 9.1 ps; after Vt recovery setup 12.0 ps at SS and RVT 79.7%
+tree_0,68b8e11,cts,12.13,,5.02,,,56608,,,clock report at the tree stage SS insertion/skew 480.9/63.6 ps; 4617 hold buffers; clock network TT leakage 107.9 uW; tree of route_17 built again
+tree_1,0debb01,cts,-33.60,,1.56,,,56608,,,clock report at the tree stage SS insertion/skew 489.7/134.8 ps; 7402 hold buffers; clock network TT leakage 108.1 uW
+tree_2,f4c372c,cts,1.81,,5.03,,,56608,,,clock report at the tree stage SS insertion/skew 548.3/248.9 ps; 8965 hold buffers; clock network TT leakage 3.7 uW
+tree_3,69375c8,cts,-50.76,,-126.45,,,56608,,,clock report at the tree stage SS insertion/skew 648.7/350.3 ps; 10887 hold buffers
+tree_4,e6fb30a,cts,7.81,,5.04,,,56608,,,clock report at the tree stage SS insertion/skew 464.1/169.0 ps; 4469 hold buffers
+tree_5,24d1dd3,cts,14.05,,5.01,,,56608,,,clock report at the tree stage SS insertion/skew 413.5/106.8 ps; 3633 hold buffers; clock network TT leakage 11.5 uW
+tree_6,ab6b039,cts,17.48,,5.07,,,56608,,,clock report at the tree stage SS insertion/skew 400.2/74.5 ps; 3193 hold buffers
+tree_7,e07544c,cts,12.37,,5.04,,,56608,,,clock report not run; 3447 hold buffers
+tree_8,976a6b3,cts,13.56,,5.16,,,56608,,,clock report not run; 3426 hold buffers
+tree_9,0053b77,cts,12.38,,5.08,,,56608,,,clock report at the tree stage SS insertion/skew 377.3/48.4 ps; 2969 hold buffers
+tree_10,,cts,13.28,,5.18,,,56608,,,clock report at the tree stage SS insertion/skew 362.1/33.3 ps; 2545 hold buffers; clock network TT leakage 21.3 uW; run from the working tree
+tree_11,,cts,12.41,,5.12,,,56608,,,clock report at the tree stage SS insertion/skew 362.3/32.1 ps; 2620 hold buffers; clock network TT leakage 21.4 uW; run from the working tree
+tree_12,,cts,11.29,,5.07,,,56608,,,clock report at the tree stage SS insertion/skew 362.3/32.1 ps; 2614 hold buffers; clock network TT leakage 33.0 uW; run from the working tree
+tree_13,,cts,12.19,,5.12,,,56608,,,clock report at the tree stage SS insertion/skew 363.0/32.7 ps; 2611 hold buffers; clock network TT leakage 33.7 uW; global route overflowed one edge; stopped; run from the working tree
+tree_14,864be06,cts,10.76,,5.08,,,56608,,,clock report at the tree stage SS insertion/skew 348.1/32.1 ps; 2616 hold buffers; clock network TT leakage 32.8 uW
+route_19,e9bfb4f,route,16.2,0.0,7.3,0,0,56608,65.7,80087,M5 straps every 5.4 um after route_18 failed IR drop (3.79% on VDD); clock report SS insertion 334.7 ps skew 32.0 ps; ECO (1905 cells) ends at setup 11.9 ps and hold 9.8 ps; Vt recovery keeps 30 ps on swapped cells: RVT 76.8% and TT logic leakage 81.1 to 75.7 uW
