@@ -10,11 +10,17 @@ leaves first. The core clock runs at 1.35 GHz and the APB clock at 100 MHz.
 The block has four emission lanes, so a 4,096-point symbol leaves in 1,024
 cycles.
 
-![Routed layout](runs/routed.png)
+![Floorplan of route_19](runs/floorplan.png)
 
 The strip is 4:1: ingress pins on the north edge, emission pins on the south
-edge, APB, clocks and scan on the west edge, and the banks in two groups of four
-facing pairs on either side of the centre.
+edge, APB, clocks and scan on the west edge, and the banks (blue) in two
+groups of four facing pairs on either side of the centre, which holds most of
+the logic (grey, darker where denser). The clock enters at the west edge and
+runs to a root at the centre of the register load. The trunk, the root and
+the three levels of the top tree are drawn in red and the sector buffers in
+orange, with lines to their loads. `scripts/floorplan_picture.py` draws the
+picture from the final DEF (`make floorplan_picture`). The routed layout is in
+[runs/routed.png](runs/routed.png).
 
 ## Targets and results
 
@@ -22,84 +28,125 @@ The RTL is frozen as it stands at commit 1744e69, and the outline with it.
 The core is 476.496 x 118.800 um (56,607.7 um2) and the die 480.816 x
 123.120 um (59,198.1 um2), a 4:1 strip sized for 62% utilization from the
 placed cells, taps and memories. The specification's floorplan section gives
-the derivation.
+the derivation. The planned size is 61,300 cells, the first synthesis at four
+lanes, with a ceiling of 123,000.
 
-Figures come from the layout route_17, built by `make final gds views` at
-commit 130e55b, and from the whole sign-off run of that layout at commit
-19c6f3e, unless the last column says otherwise. Power and IR drop rest on the
-abstract memory models and are estimates.
+Figures come from the final layout route_19, built by `make signoff` from a
+clean checkout of commit 9933963, and from the release sign-off run of that
+build at commit 97f2c49 (`signoff run signoff/pisces_rsb.toml --release
+-j 10`), unless the last column says otherwise. Power, the memories' leakage and IR drop rest
+on the abstract memory models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +9.8 ps at SS, hold WNS +8.8 ps at FF, both modes; flow +12.2 ps and +9.7 ps | sign-off slack check, both modes, SS, TT and FF |
-| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | sign-off bench and goals |
-| bench_latency_cycles | at most 28 | 23 | sign-off bench and goals |
-| synthesized cells | planned 85,000, at most 170,000 | 61,215 | sign-off size check |
-| utilization (cells, taps and macros over the core) | 62% at freeze | 62.0% placed, 64.4% after routing | floorplan check and utilization report |
-| die area | | 59,198.1 um2 (480.816 x 123.120 um) | sign-off figures |
-| router DRC markers | 0 | 0 | route and ECO stages, sign-off routing check |
-| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules (128 of 637 windows) | sign-off drc check |
-| static IR drop per rail (estimate) | 3% | VDD 1.83%, VSS 1.67% | sign-off ir check |
-| power on the workload at TT (estimate) | | 157.9 mW, of which 147.5 mW in the memories | sign-off power check |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 2.0%, LVT 13.2%, RVT 84.8% | Vt mix report |
-| TT leakage of the logic cells, before and after recovery | | 138.5 uW and 129.4 uW (-6.6%) | Vt recovery stage |
-| clk skew at SS (own report, no derate) | 40 ps | 71.0 ps | clock report |
-| clk insertion at SS (own report) | 350 ps | 459.4 ps | clock report |
-| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | sign-off coverage check |
-| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush on the final netlist |
+| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +21.3 ps at SS and hold WNS +8.7 ps at FF in the functional mode; scan shift +207.2 ps and +8.7 ps; flow +12.0 ps and +9.8 ps | release sign-off, slack, both modes at SS, TT and FF |
+| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | release sign-off, bench and goals |
+| bench_latency_cycles | at most 28 | 23 | release sign-off, bench and goals |
+| synthesized cells | planned 61,300, at most 123,000 | 61,215 | release sign-off, size |
+| die area | at most 59,200 um2 | 59,198.1 um2 (480.816 x 123.120 um) | release sign-off, goals |
+| utilization (cells, taps and memories over the core) | 62% at freeze | 62.0% placed, 65.7% after routing | floorplan check, utilization report |
+| clk insertion at SS, no derate | 350 ps | 334.7 ps (TT 273.9 ps, FF 243.0 ps) | clock report, route_19 |
+| clk skew at SS, no derate | 40 ps | 32.0 ps (TT 34.6 ps, FF 39.6 ps) | clock report, route_19 |
+| clock slew | 60 ps at TT | 36.3 ps | release sign-off, clocks |
+| router DRC markers | 0 | 0 | route and ECO stages, release sign-off routing |
+| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 197 of 637 windows of route_19 over 2 draws | release sign-off drc and draws with other seeds |
+| static IR drop per rail (estimate) | 3% | VDD 2.17%, VSS 1.57% | release sign-off, ir |
+| power on the workload at TT (estimate) | | 174.7 mW, of which 147.5 mW in the memories | release sign-off, power |
+| TT leakage of the logic cells, before and after Vt recovery | | 81.1 uW and 75.7 uW, of which 52.7 uW in the clock network (route_17: 129.4 uW, 107.9 uW in its tree) | Vt recovery stage, route_19 |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 1.7%, LVT 21.5%, RVT 76.8% | Vt mix report, route_19 |
+| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | release sign-off, coverage |
+| mutants | 85% (all), 70% (control) | 90% and 95% | release sign-off, mutants |
+| planted faults of the design review | each caught | 9 of 9 | release sign-off, faults |
+| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush, route_19 |
+| hand-off views | each check passes | 20 of 21 items pass | view check, route_19 |
+
+## Release 1.0
+
+Release 1.0 is commit 97f2c49. A clean checkout of commit 9933963 rebuilt the
+final layout route_19 with `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` (the DEF came out identical to the one built during the work)
+and ran the project's own checks. Its sign-off run stopped at the rebuilt
+check, because the committed Vt-mix view named the scratch folder that it had
+been copied from. Commit 97f2c49 takes that view from the release build and
+changes no input of the flow, and the whole sign-off with the release bars
+ran again in the same checkout at 97f2c49 on the same build
+(`signoff run signoff/pisces_rsb.toml --release -j 10`). The sign-off ended in **SIGNOFF FAIL pisces_rsb (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels**. The own checks:
+the scan flush, the reset X check, the clock report, utilization, the Vt mix and the floorplan and scan check pass; the view check passes 20 of 21 items. The record is [runs/release_1.0.rst](runs/release_1.0.rst).
+
+Signed off at release: 30 of the sign-off's checks pass on route_19 with the release bars, among them slack in both modes (setup +21.3 ps at SS, hold +8.7 ps at FF), clocks, IR drop (VDD 2.17%, VSS 1.57%), DRC, LVS, equivalence, bench, coverage, mutants, the nine planted faults, the goals and the rebuilt views; the own clock report meets both targets.
+
+Open at release: the record check, whose only miss is setup_slack_ns: the committed runs/signoff.csv came from route_18, whose sign-off setup slack of 5.1 ps lies 16.2 ps from route_19's 21.3 ps, over the 14.8 ps (2% of the period) that the check allows, while its other 19 figures lie within 2%; the view check's fft_ready hold item; DRC beyond the 197 windows drawn; and the own equivalence run, which gives no answer.
+
+The documents were completed in the commits after 97f2c49; none of them
+touches the RTL, the constraints, the flow or the sign-off configuration.
 
 ## What is closed and what is open
 
-The whole sign-off run of route_17 (`signoff run signoff/pisces_rsb.toml
--j 6 --record`, repository at 19c6f3e) ended in **SIGNOFF PASS**, with 28
-checks passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable. Its record is [runs/signoff_frozen.rst](runs/signoff_frozen.rst)
-and its figures are in [runs/signoff.csv](runs/signoff.csv). The sign-off does
-not judge the clock tree's skew and insertion, and the project's clock report
-still misses the specification's targets for both, so `make signoff` fails on
-that report and the block is not signed off in full.
+Closed:
 
-`make signoff` from a clean build at commit 0f7d31c rebuilt the same layout
-(every flow figure equal) and its sign-off run ended in **SIGNOFF PASS** with
-29 checks passed, the record check among them (figures within 2% of
-runs/signoff.csv). Of the own checks there, the scan flush, the reset X check,
-utilization, the Vt mix and the floorplan and scan check passed, and the clock
-report failed on skew and insertion as above.
+- The corrected locked limits are in use: a ceiling of 123,000 synthesized
+  cells (planned 61,300) and a die area of at most 59,200 um2, which the
+  frozen outline meets (59,198.1 um2).
+- The clock tree is built from the registers up and balanced by Vt, and meets
+  both targets at SS: 334.7 ps of insertion and 32.0 ps of skew against 350 ps
+  and 40 ps (own report, route_19). The attempts and their figures are in
+  [runs/clock_tree.rst](runs/clock_tree.rst). The same tree halved the clock
+  network's TT leakage (52.7 uW against 107.9 uW) and the hold buffers at the
+  tree stage (2,550 against 4,617).
+- The static IR drop, which the first layout with the new tree (route_18)
+  missed with 3.79% on VDD, is 2.17% on route_19 with M5 straps every
+  5.4 um.
+- The Vt recovery runs on the final database with the leakage split into
+  clock network, other logic and memories, and it gave up no setup or hold in either mode at any corner.
+- Each high-severity finding of the design review is planted as a fault and
+  caught by the bench (9 of 9).
+- The hand-off views are built by `make views`, checked by `make
+  check_views`, committed in [views/](views/) and compared by every sign-off
+  run (`[[rebuilt]]`); the GDS, netlists and SPEF are listed in
+  [views/MANIFEST.rst](views/MANIFEST.rst).
+- The integration notes give measured figures, each naming its run.
 
-Closed with this layout: the power grid's DRC misses (M6.W.2 and V6.S.1-2-3,
-from via stacks between the M5 straps and the M8 mesh) and the IR drop at the
-staging memories, by a grid with straps of its own on every layer and a mesh
-at 10 um; the RTL freeze and the outline at 62%; the Vt recovery with the TT
-leakage before and after from the same routed database; hold margin, which
-the routed-layout ECO now keeps at 5 ps or more at every corner. The records
-are [runs/route_frozen.rst](runs/route_frozen.rst) and
-[runs/signoff_frozen.rst](runs/signoff_frozen.rst).
+Open:
 
-Open, each with its figure in `signoff/pending`:
-
-- clock skew at SS of 71.0 ps against the specification's 40 ps, and
-  insertion of 459.4 ps against its 350 ps (own report). The trunk from the
-  west `clk` pin to the root takes 157 ps, the root tree has about seven
-  levels to the clock gates, and the wide output FIFO gates drive trees of up
-  to four levels, whose registers arrive last.
+- The view check misses one of 21 items: the Liberty model's `fft_ready` hold
+  slack at SS is 5.2 ps below the flat timing's (76.2 against 81.5 ps on
+  route_18), over the check's 5 ps tolerance. The model errs on the safe side.
+  `make signoff` fails on this item. On route_19 the gap is 8.7 ps (67.0 against 75.7 ps).
+- DRC ran on 197 of route_19's 637 windows in 2 draws, and
+  on 234 of route_18's in three; no draw reached the whole die.
+- The own equivalence run (`make equiv`) ends without an answer (exit 2) on
+  the netlist whose clock gates are copied, with copies allowed; the sign-off's
+  equiv check passes on the same netlist, and CI now uses it.
 
 Known weaknesses:
 
-- The clock network's SLVT buffers hold most of the logic cells' leakage
-  (107.9 uW of 129.4 uW at TT); the recovery leaves them alone so that the
-  tree does not move.
+- The clock report's skew is the spread of the late arrivals. The spread from
+  the earliest early arrival to the latest late one, which the report prints
+  beside it, is about 50 ps at SS, because the early analysis gives each pin
+  up to 17 ps less from its smaller slews.
+- The clock gates are copied into 4,978 cells for 17,561 clock pins. The
+  sign-off's equivalence and structure checks accept them; the own
+  equivalence run does not decide.
+- The flow's own timing and the sign-off's differ by up to 13 ps on paths
+  through cells that the Vt recovery swaps to RVT, so the recovery keeps 30 ps
+  of slack on each swapped cell.
 - The bench holds back a sample in the rare window where the ports cannot
   show whether a stream's oldest symbol has released its descriptor. No run
-  that was made (all 12 runs with seeds 1 to 8, `sync_discard` with seeds 9
-  to 48) needed it, so that path is not exercised.
+  that was made needed it, so that path is not exercised.
+- The bench's APB reset window check assumes `presetn` low for at least three
+  `pclk` edges, so a pulse of the specified two-cycle minimum would trip it;
+  the runs hold it for three.
+- The planted fault for R7 orders the streams by readiness, an approximation
+  of completion order, and is caught at four lanes only. R13's fault shows
+  only inside the APB reset window.
 - Two lanes are simulated only outside the sign-off (`+define+RSB_LANES=2`,
-  see [tb/README.rst](tb/README.rst)). All 12 runs passed at two lanes with
-  seeds 1 and 2 when the lane count was still a bench parameter; with the
-  macro, only `latency`, `desc_full` and `workload` were run again there.
-- The scan flush runs at zero delay.
-- Equivalence in the own check uses the checker's don't-care for unknown
-  values, because the output FIFO (20 entries) is read with a 5-bit pointer.
-- The sign-off's DRC runs on 128 of the die's 637 windows, drawn at random.
+  see [tb/README.rst](tb/README.rst)).
+- The scan flush runs at zero delay. The own equivalence job treats an unknown
+  of the RTL as a don't-care, because the output FIFO (20 entries) is read with
+  a 5-bit pointer.
+- Power, the memories' leakage and IR drop rest on the abstract memory models.
+  The coefficient memory is read from a copy of the kit's abstract with its M4
+  straps set back, which the memory's owner must confirm (integration notes).
 
 ## Building and testing
 
@@ -114,15 +161,18 @@ The test command, which CI runs, is
 It runs the sign-off's functional checks (lock, design, bench, coverage and
 mutants) beside the flow to GDS at full size, then the early sign-off of the
 placed layout, the sign-off's placement, macro, grid, routing and slack checks
-of the routed layout (misses listed in `signoff/pending` are allowed), the
-floorplan and scan check, and equivalence of the routed netlist with the RTL.
+of the routed layout, the floorplan and scan check, and equivalence of the
+routed netlist with the RTL.
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make final gds views` | the flow from synthesis to the routed layout (ECO and Vt recovery included), its GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, clock, utilization, Vt mix, floorplan and scan), and the whole sign-off |
+| `make final gds views` | the flow from synthesis to the routed layout (clock balance, ECO and Vt recovery included), its GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, Vt-mix report) |
+| `make check_views` | the check of the hand-off views against each other and the flat timing of the layout |
+| `make manifest` | the list of the uncommitted hand-off files with sizes and checksums (`views/MANIFEST.rst`) |
+| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, clock report, utilization, Vt mix, floorplan and scan, views), and the whole sign-off; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make floorplan_picture route_picture` | the pictures in `runs/` |
 | `make model` | the Murphi models of the buffer's ownership rules (outside CI) |
 | `make scan_flush xcheck equiv NETLIST=build/pisces_rsb/final.v` | the scan flush, the reset X check and equivalence of one netlist |
 
@@ -132,8 +182,10 @@ with room before the first build.
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the specification, with its
-  floorplan, clocking and derived sizes
+  floorplan, clock tree and derived sizes
 - [doc/interface.rst](doc/interface.rst): ports, registers and reset behaviour
 - [doc/integration.rst](doc/integration.rst): integration notes
-- [doc/design_review.rst](doc/design_review.rst): the review of the plan
+- [doc/design_review.rst](doc/design_review.rst): the review of the plan, with
+  the planted fault and the run that covers each finding
+- [views/](views/): the committed hand-off views and their generators
 - [runs/](runs/): the run table (`runs.csv`) and the records of deciding runs
