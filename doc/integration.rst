@@ -11,10 +11,17 @@ document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
 The figures in these notes belong to route_19, the final layout, built by
-``make final gds views`` at commit e9bfb4f. The release run rebuilt the same layout, down
-to an identical DEF, from a clean checkout of the release commit 9933963, and ran the
-project's own checks and the sign-off on it. Each table names its run and the report
-that gave its figures.
+``make final gds views`` at commit e9bfb4f. The release run rebuilt the same layout,
+down to an identical DEF, from a clean checkout of the release commit 9933963 and ran the
+project's own checks on it. Its sign-off ran at commit 97f2c49, which changes no RTL,
+constraint or flow file and, among the views, only the header line of the Vt mix report.
+Each table names its run and the report that gave its figures.
+
+The release sign-off passed 30 checks and failed one, the record check, which compares
+the run's figures with those stored in the repository. The stored figures were still
+those of route_18, whose setup slack of 5.1 ps differs from route_19's 21.3 ps by more
+than the check allows. The block is therefore not yet signed off. The sign-off also
+found the views in the repository equal to those of the rebuilt layout.
 
 Two instances
 -------------
@@ -319,7 +326,8 @@ The model agrees with the flat timing within 1.5 ps at every port slack that the
 compares, with one exception. At SS the model gives ``fft_ready`` 67.0 ps of hold where
 the flat timing gives 75.7 ps, which is 8.7 ps apart against the check's limit of 5 ps,
 so the check fails on that item. The model is the more pessimistic of the two, so a chip
-timed with it sees less hold margin than the block has.
+timed with it sees less hold margin than the block has. The view check of the release run
+gave the same figures.
 
 Every port except ``fft_ready`` has a register of its own inside the block.
 ``fft_ready`` drives the output FIFO's read pointer and the load enables of the output
@@ -327,8 +335,81 @@ registers directly, which leaves it the least setup slack of any port. The FFT e
 must therefore drive ``fft_ready`` from a register close to the south edge. The block has
 no combinational path from an input to an output.
 
-The release sign-off's worst slack per mode and corner and its port register skew are not
-yet given here, because that run had not finished when these figures were entered.
+The sign-off times the block flat in both modes at each corner, with the 5% OCV derate
+and the clock uncertainties of the constraints. The table gives the worst setup and hold
+slack of each mode and corner. Paths that end at an output port are reported apart, and
+they keep at least 49.2 ps of setup and 52.1 ps of hold in both modes.
+
+.. list-table:: Worst slack (route_19, release sign-off at commit 97f2c49)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - functional
+     - SS
+     - 21.3
+     - 29.5
+   * - functional
+     - TT
+     - 127.1
+     - 18.7
+   * - functional
+     - FF
+     - 177.7
+     - 8.7
+   * - scan shift
+     - SS
+     - 207.2
+     - 29.5
+   * - scan shift
+     - TT
+     - 379.1
+     - 18.7
+   * - scan shift
+     - FF
+     - 473.4
+     - 8.7
+
+Because the port budgets count from the mean clock arrival at the port registers, the
+sign-off also measures the port register skew, which is the largest distance of any
+such register's clock arrival from that mean. ``clk`` has 307 port registers and
+``pclk`` 80. The limit is 5% of the clock period, which is 37.0 ps for ``clk`` in the
+functional mode and 500 ps for ``pclk`` and for both clocks in scan shift. The scan
+shift mode gives the same skews as the functional mode.
+
+.. list-table:: Port register skew, functional mode (route_19, release sign-off at commit 97f2c49)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Skew (ps)
+     - Limit (ps)
+   * - ``clk``
+     - SS
+     - 10.0
+     - 37.0
+   * - ``clk``
+     - TT
+     - 14.1
+     - 37.0
+   * - ``clk``
+     - FF
+     - 17.1
+     - 37.0
+   * - ``pclk``
+     - SS
+     - 0.9
+     - 500
+   * - ``pclk``
+     - TT
+     - 0.9
+     - 500
+   * - ``pclk``
+     - FF
+     - 0.9
+     - 500
 
 Interrupt
 ---------
@@ -370,11 +451,50 @@ figure that includes the memories is an estimate.
 The clock report of route_19 gives the same 52.7 uW at TT for the 5,935 cells of the
 clock network.
 
+The sign-off computes the power at TT from the activity of the bench's workload run at
+1.35 GHz, without glitches. The memories' power is only what their typical Liberty views
+and the sign-off configuration's full-load figures state, so it is an estimate.
+
+.. list-table:: Power on the workload at TT (route_19, release sign-off at commit 97f2c49)
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - block (estimate)
+     - 174.7
+   * - memories (estimate)
+     - 147.5, or 84% of the block
+
 The specification limits the block's static IR drop to 3% of the supply on each rail,
-counted from the M9 pins. The drop of the chip grid up to those pins adds to the block's
-own, so your chip budget must leave room for both. The release sign-off's power on the
-workload and its IR drop per rail are not yet given here, because that run had not
-finished when these figures were entered.
+counted from the M9 pins. The sign-off holds every M9 pin at the ideal supply, so the
+drop of the chip grid up to those pins adds to the block's own. If your chip holds the
+static drop from its supply to the block's cells within the same 3%, the chip grid may
+take only what the block leaves.
+
+.. list-table:: Static IR drop at TT (route_19, release sign-off at commit 97f2c49)
+   :header-rows: 1
+
+   * - Rail
+     - Drop (%)
+     - Drop (mV)
+     - Worst cell and position (um)
+     - Left to the chip grid within 3% (mV)
+   * - ``VDD``
+     - 2.17
+     - 15.2
+     - ``clock_branch_559`` at (274.428, 119.61)
+     - 5.8
+   * - ``VSS``
+     - 1.57
+     - 11.0
+     - ``clock_branch_129`` at (188.514, 17.28)
+     - 10.0
+
+Every figure in this table is an estimate, because it rests on the memories' power.
+The worst drop on ``VDD`` lies in the row band above the centre, where the clock tree's
+branch buffers and clock gate copies sit among the ingress logic. M5 straps cross the
+row rails every 5.4 um over the whole core. route_18, with M5 straps every 10.8 um,
+failed the sign-off with 3.79% on ``VDD`` in the same band.
 
 Scan
 ----
