@@ -12,10 +12,10 @@ document (Pisces-RSB interface), and its internal design in the specification
 
 The figures in these notes belong to route_19, the final layout, built by
 ``make final gds views`` at commit e9bfb4f. The release run rebuilt the same layout,
-down to an identical DEF, from a clean checkout of the release commit 9933963 and ran the
-project's own checks on it. Its sign-off ran at commit 97f2c49, which changes no RTL,
-constraint or flow file and, among the views, only the header line of the Vt mix report.
-Each table names its run and the report that gave its figures.
+down to an identical DEF, from a clean checkout of commit 9933963 and ran the project's
+own checks on it. Its sign-off ran at commit 97f2c49, which is release 1.0. That commit
+changes no RTL, constraint or flow file and, among the views, only the header line of the
+Vt mix report. Each table names its run and the report that gave its figures.
 
 The release sign-off passed 30 checks and failed one, the record check, which compares
 the run's figures with those stored in the repository. The stored figures were still
