@@ -8,11 +8,11 @@ pisces_rsb,core_area_um2,56607.7
 pisces_rsb,die_area_um2,59198.1
 pisces_rsb,excepted_endpoints,336
 pisces_rsb,exceptions,24
-pisces_rsb,hold_slack_ns,0.007597
+pisces_rsb,hold_slack_ns,0.008656
 pisces_rsb,max_delays_ns,0.7407
 pisces_rsb,period_ns,0.7407
 pisces_rsb,power_mw,174.59
-pisces_rsb,setup_slack_ns,0.005133
+pisces_rsb,setup_slack_ns,0.021344
 pisces_rsb,symbol_lane_cycles,4096
 pisces_rsb,synth_cells,61283
 pisces_rsb,timed_endpoints,85862
