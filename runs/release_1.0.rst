@@ -167,4 +167,8 @@ buffers and clock gate copies sit among the ingress logic, and came from the thi
 M2 rails between M5 straps 10.8 um apart. With straps every 5.4 um the same check on
 route_19 (``--only power,ir``) read 2.17% on VDD and 1.57% on VSS. The same run showed
 setup at SS of 18.6 ps before the Vt recovery and 5.1 ps after it, which led to the 30 ps
-that the recovery now keeps. Its figures are those in runs/signoff.csv.
+that the recovery now keeps. Its figures were written to runs/signoff.csv. After the
+release run, commit 52aa656 renewed the two slack figures there from route_19
+(``signoff run signoff/pisces_rsb.toml --only slack --record`` on the release build:
+setup 21.3 ps, hold 8.7 ps). The other 16 figures stay route_18's; the release run found
+each within 2% of route_19's.
