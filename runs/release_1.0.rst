@@ -170,5 +170,5 @@ setup at SS of 18.6 ps before the Vt recovery and 5.1 ps after it, which led to 
 that the recovery now keeps. Its figures were written to runs/signoff.csv. After the
 release run, commit 52aa656 renewed the two slack figures there from route_19
 (``signoff run signoff/pisces_rsb.toml --only slack --record`` on the release build:
-setup 21.3 ps, hold 8.7 ps). The other 16 figures stay route_18's; the release run found
+setup 21.3 ps, hold 8.7 ps). The other figures stay route_18's; the release run found
 each within 2% of route_19's.

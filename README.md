@@ -79,7 +79,7 @@ Open at release: the record check, whose only miss is setup_slack_ns: the commit
 
 After that run, the recorded slack figures were renewed from route_19 in
 commit 52aa656 (`signoff run signoff/pisces_rsb.toml --only slack --record` on
-the release build: setup 21.3 ps, hold 8.7 ps); the other 16 recorded figures
+the release build: setup 21.3 ps, hold 8.7 ps); the other recorded figures
 are route_18's, which the release run found within 2% of route_19's. The
 documents were completed in the commits after 97f2c49; none of them touches
 the RTL, the constraints, the flow or the sign-off configuration.
