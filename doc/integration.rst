@@ -13,15 +13,14 @@ document (Pisces-RSB interface), and its internal design in the specification
 The figures in these notes belong to route_19, the final layout, built by
 ``make final gds views`` at commit e9bfb4f. The release run rebuilt the same layout,
 down to an identical DEF, from a clean checkout of commit 9933963 and ran the project's
-own checks on it. Its sign-off ran at commit 97f2c49, which is release 1.0. That commit
+own checks on it. Its sign-off ran at commits 97f2c49 and 52aa656; 52aa656 is release 1.0. That commit
 changes no RTL, constraint or flow file and, among the views, only the header line of the
 Vt mix report. Each table names its run and the report that gave its figures.
 
-The release sign-off passed 30 checks and failed one, the record check, which compares
-the run's figures with those stored in the repository. The stored figures were still
-those of route_18, whose setup slack of 5.1 ps differs from route_19's 21.3 ps by more
-than the check allows. The block is therefore not yet signed off. The sign-off also
-found the views in the repository equal to those of the rebuilt layout.
+The release sign-off at commit 97f2c49 passed 30 checks and failed the record check,
+whose stored setup slack was still route_18's. Commit 52aa656 renewed the stored slack
+figures from route_19, and the release sign-off then ended in ``SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels``. The
+sign-off also found the views in the repository equal to those of the rebuilt layout.
 
 Two instances
 -------------

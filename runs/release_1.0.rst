@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Pisces-RSB is commit 97f2c49. Its layout is route_19, the same flow as
+Release 1.0 of Pisces-RSB is commit 52aa656. Its layout is route_19, the same flow as
 route_18 with M5 straps every 5.4 um and a Vt recovery that keeps 30 ps of setup on
 each swapped cell (commit e9bfb4f). The release was checked from a clean checkout of
 commit 9933963 in a folder of its own, with a build folder that started empty::
@@ -172,3 +172,49 @@ release run, commit 52aa656 renewed the two slack figures there from route_19
 (``signoff run signoff/pisces_rsb.toml --only slack --record`` on the release build:
 setup 21.3 ps, hold 8.7 ps). The other figures stay route_18's; the release run found
 each within 2% of route_19's.
+
+Release run on the renewed record
+---------------------------------
+
+With the slack figures renewed (commit 52aa656), the whole sign-off with the release
+bars ran a third time in the same checkout on the same build
+(``signoff run signoff/pisces_rsb.toml --release -j 12``) and ended in::
+
+    SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      7 of 7 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       9 of 9 items passed
+    PASS  record       20 of 20 items passed

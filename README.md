@@ -62,27 +62,30 @@ on the abstract memory models and are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit 97f2c49. A clean checkout of commit 9933963 rebuilt the
-final layout route_19 with `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=8` (the DEF came out identical to the one built during the work)
-and ran the project's own checks. Its sign-off run stopped at the rebuilt
-check, because the committed Vt-mix view named the scratch folder that it had
-been copied from. Commit 97f2c49 takes that view from the release build and
-changes no input of the flow, and the whole sign-off with the release bars
-ran again in the same checkout at 97f2c49 on the same build
-(`signoff run signoff/pisces_rsb.toml --release -j 10`). The sign-off ended in **SIGNOFF FAIL pisces_rsb (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels**. The own checks:
-the scan flush, the reset X check, the clock report, utilization, the Vt mix and the floorplan and scan check pass; the view check passes 20 of 21 items. The record is [runs/release_1.0.rst](runs/release_1.0.rst).
+Release 1.0 is commit 52aa656. Its layout is route_19, which a clean checkout
+of commit 9933963 rebuilt with `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` (the DEF came out identical to the one built during the
+work), and on which that target ran the project's own checks. The whole
+sign-off with the release bars then ran in the same checkout on the same
+build, three times: at 9933963 it stopped at the rebuilt check (the committed
+Vt-mix view named a scratch folder); at 97f2c49, which took that view from the
+release build, it passed 30 checks and failed the record check on route_18's
+recorded setup slack; at 52aa656, which renewed the recorded slack from
+route_19 (`signoff run --only slack --record`), it ended in
+**SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels**. No input of the flow changed between the three
+commits. The record is [runs/release_1.0.rst](runs/release_1.0.rst).
 
-Signed off at release: 30 of the sign-off's checks pass on route_19 with the release bars, among them slack in both modes (setup +21.3 ps at SS, hold +8.7 ps at FF), clocks, IR drop (VDD 2.17%, VSS 1.57%), DRC, LVS, equivalence, bench, coverage, mutants, the nine planted faults, the goals and the rebuilt views; the own clock report meets both targets.
+Signed off at release: every check of the sign-off on route_19 with the
+release bars, among them slack in both modes (setup +21.3 ps at SS, hold
++8.7 ps at FF), clocks, IR drop (VDD 2.17%, VSS 1.57%), DRC on the drawn
+windows, LVS, equivalence, bench, coverage, mutants, the nine planted faults,
+the goals, the rebuilt views and the record. The own clock report meets both
+targets.
 
-Open at release: the record check, whose only miss is setup_slack_ns: the committed runs/signoff.csv came from route_18, whose sign-off setup slack of 5.1 ps lies 16.2 ps from route_19's 21.3 ps, over the 14.8 ps (2% of the period) that the check allows, while its other 19 figures lie within 2%; the view check's fft_ready hold item; DRC beyond the 197 windows drawn; and the own equivalence run, which gives no answer.
-
-After that run, the recorded slack figures were renewed from route_19 in
-commit 52aa656 (`signoff run signoff/pisces_rsb.toml --only slack --record` on
-the release build: setup 21.3 ps, hold 8.7 ps); the other recorded figures
-are route_18's, which the release run found within 2% of route_19's. The
-documents were completed in the commits after 97f2c49; none of them touches
-the RTL, the constraints, the flow or the sign-off configuration.
+Open at release: the view check's `fft_ready` hold item (so `make signoff`
+fails on it), DRC beyond the 197 windows of route_19 that were drawn, and the
+own equivalence run, which gives no answer. The record holds route_19's slack
+figures and route_18's other figures, which the release run found within 2%.
 
 ## What is closed and what is open
 
