@@ -125,7 +125,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.delete()
 
-    layout.write(args.output)
+    # The library and cell dates are left out of the stream, so the same
+    # layout always gives the same file and the same checksum.
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"merge_gds: wrote {args.output}, {len(used)} cell masters under {top.name}")
 
 
