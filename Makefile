@@ -230,6 +230,15 @@ manifest: $(LAYOUT_GDS) $(BUILT_FILES)
 check_views: $(VIEW_FILES) $(BUILT_FILES) $(LAYOUT_GDS)
 	$$PYTHON_EXE scripts/check_views.py --views $(VIEWS) --gds $(LAYOUT_GDS) --work $(BUILD)/check_views
 
+# the model's hold constraint of fft_ready against the timer's, each corner
+# It prints the figures and judges nothing.
+.PHONY: model_hold_probe
+model_hold_probe: $(VIEW_FILES) $(BUILT_FILES)
+	@for corner in SS TT FF; do \
+	    python3 scripts/model_hold_probe.py --views $(VIEWS) --corner $$corner --port fft_ready --uncertainty 8 \
+	        --work $(BUILD)/model_probe || exit 1; \
+	done
+
 # floorplan picture of the final layout, for the README
 floorplan_picture: runs/floorplan.png
 
