@@ -328,6 +328,43 @@ so the check fails on that item. The model is the more pessimistic of the two, s
 timed with it sees less hold margin than the block has. The view check of the release run
 gave the same figures.
 
+``make model_hold_probe`` finds where the gap lies. It times the same netlist, parasitics
+and constraints with both pins driven without slew and compares the worst hold constraint
+of each input edge with the first entry of the model's table (route_19, on views
+identical to the committed ones):
+
+.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer
+   :header-rows: 1
+
+   * - Corner
+     - Rising input, model (ps)
+     - Rising input, timer (ps)
+     - Falling input, model (ps)
+     - Falling input, timer (ps)
+   * - SS
+     - 218.61
+     - 204.28
+     - 207.73
+     - 207.73
+   * - TT
+     - 186.30
+     - 176.30
+     - 179.23
+     - 179.28
+   * - FF
+     - 168.24
+     - 161.03
+     - 167.36
+     - 167.38
+
+The timing model writer gives the rising input 14.3 ps (SS), 10.0 ps (TT) and 7.2 ps (FF)
+more than the timer, and the falling input the timer's figure. Both edges of
+``ing_valid[0]`` agree with the timer within 0.12 ps at SS. At SS the rising edge is
+therefore the model's worst, 11 ps above the falling one, where the flat timing's worst is
+the falling edge; at FF the falling edge stays within 1 ps of the rising one and the two
+timings agree. The cause inside the writer was not found. A chip that times ``fft_ready``
+with the model keeps up to 14.3 ps of hold margin that it does not see.
+
 Every port except ``fft_ready`` has a register of its own inside the block.
 ``fft_ready`` drives the output FIFO's read pointer and the load enables of the output
 registers directly, which leaves it the least setup slack of any port. The FFT engine
