@@ -116,9 +116,14 @@ Closed:
 Open:
 
 - The view check misses one of 21 items: the Liberty model's `fft_ready` hold
-  slack at SS is 5.2 ps below the flat timing's (76.2 against 81.5 ps on
-  route_18), over the check's 5 ps tolerance. The model errs on the safe side.
-  `make signoff` fails on this item. On route_19 the gap is 8.7 ps (67.0 against 75.7 ps).
+  slack at SS is 8.7 ps below the flat timing's on route_19 (67.0 against
+  75.7 ps), over the check's 5 ps tolerance, and `make signoff` fails on this
+  item. `make model_hold_probe` places the gap in the timing model writer: it
+  gives a rising `fft_ready` 14.3 ps more hold constraint at SS than the timer
+  finds on the same netlist and parasitics (10.0 ps at TT, 7.2 ps at FF),
+  while the falling edge, and both edges of `ing_valid[0]`, agree within
+  0.12 ps. The model errs on the safe side; the integration notes give the
+  figures.
 - DRC ran on 197 of route_19's 637 windows in 2 draws, and
   on 234 of route_18's in three; no draw reached the whole die.
 - The own equivalence run (`make equiv`) ends without an answer (exit 2) on
