@@ -63,22 +63,34 @@ if ! "$gatesyn" ref --top pisces_rsb "${library_options[@]}" --remove-port scan_
 fi
 grep -E '^(x|z|undriven|full_case|parallel_case|latch|async) ' "$work/findings.txt" | sed 's/^/equiv: reference finding: /'
 
-# copy the netlist without the scan outputs
+# copy the netlists without the scan outputs
+python3 "$root/scripts/drop_ports.py" "$work/in/synth.v" "$work/in/synth_net.v" --port scan_out || exit 1
 python3 "$root/scripts/drop_ports.py" "$netlist" "$work/in/net.v" --port scan_out || exit 1
 
-# write the job
+# write the jobs
+# The first proves the synthesized netlist equal to the RTL, with the inner
+# stages as hints. The second proves the given netlist equal to the
+# synthesized one, with the clock gate copies of the clock tree allowed.
+# Both are one-way (replace), so together they make each power-up of the
+# given netlist act as some power-up of the RTL.
 liberty_files=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@LIBERTY_FILES@|${liberty_files%, }|" -e "s|@BUDGET_S@|$budget|" \
-    "$root/tools/equiv.yaml.in" > "$work/job.yaml"
+for job in synth layout; do
+    sed -e "s|@LIBERTY_FILES@|${liberty_files%, }|" -e "s|@BUDGET_S@|$budget|" \
+        "$root/tools/equiv_$job.yaml.in" > "$work/$job.yaml"
+done
 
 # prove in the work folder
-echo "equiv: eqcheck, budget $budget s"
+# Only exit 0 passes; 1 is a difference and 2 no answer.
 cd "$work"
-"$eqcheck" --config job.yaml 2>&1 | tee eqcheck.out
-status=${PIPESTATUS[0]}
-echo "equiv: eqcheck exit $status, $(( $(date +%s) - start )) s"
-if [ "$status" -ne 0 ]; then
-    echo "equiv: FAILED"
-    exit 1
-fi
-echo "equiv: the netlist is equivalent to the RTL"
+for job in synth layout; do
+    echo "equiv: eqcheck, job $job, budget $budget s"
+    "$eqcheck" --config "$job.yaml" > "eqcheck_$job.out" 2>&1
+    status=$?
+    grep -E "Verdict|differ" "eqcheck_$job.out" | tail -5 | sed "s/^/equiv: $job: /"
+    echo "equiv: job $job, eqcheck exit $status, $(( $(date +%s) - start )) s"
+    if [ "$status" -ne 0 ]; then
+        echo "equiv: FAILED in job $job, see $work/eqcheck_$job.out"
+        exit 1
+    fi
+done
+echo "equiv: the synthesized netlist is equivalent to the RTL, and the netlist to the synthesized one"
