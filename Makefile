@@ -290,7 +290,8 @@ check_floorplan: $(BUILD)/placed.def $(REGFILE_LEF)
 
 # netlist checks
 # NETLIST is the netlist of the latest layout, written from its database.
-# The equivalence run synthesizes the RTL once more for the checker's hints.
+# The equivalence run synthesizes the RTL once more for the checker's hints,
+# proves that netlist equal to the RTL and the given one equal to it.
 .PHONY: scan_flush xcheck equiv
 NETLIST ?= $(BUILD)/placed.v
 
@@ -315,8 +316,8 @@ model:
 # The functional checks run beside the flow. The routed layout is then held to
 # the listed misses by the sign-off's own placement, macro, grid, routing,
 # slack and equivalence checks, and the placed layout to its constraints by
-# the early run. The own equivalence run (make equiv) gives no answer on the
-# netlist with copied clock gates, so CI takes the sign-off's.
+# the early run, and the final netlist to the RTL by the own equivalence run
+# beside the sign-off's.
 SIGNOFF_CONFIG := signoff/pisces_rsb.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -338,6 +339,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j 8 --out build/signoff/ci_layout
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check_floorplan
+	@echo "ci: equivalence of the final netlist with the RTL"
+	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	@echo "ci: every check passed"
 
 # full sign-off from a clean build, with the project's own checks
@@ -347,7 +350,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final gds views
 	@status=0; \
-	$(MAKE) -k scan_flush xcheck NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) -k scan_flush xcheck equiv NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
