@@ -24,6 +24,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that ran drc")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--map", action="store_true",
+                        help="print the die's windows, north row first: the number of draws that held each (9 for nine or more), '.' for none")
     args = parser.parse_args()
 
     # The die is cut into windows of at most the window size, evenly.
@@ -32,6 +34,7 @@ def main():
     pitch_x = args.die[0] / columns
     pitch_y = args.die[1] / rows
     union = set()
+    draws = collections.Counter()
     judged_total = 0
     stock = collections.Counter()
     for run in args.runs:
@@ -89,6 +92,7 @@ def main():
             fail(f"{run}: {len(files)} cuts fall in {len(windows)} windows")
         new = windows - union
         union |= windows
+        draws.update(windows)
 
         violations = os.path.join(run, "drc", "violations.txt")
         with open(violations) as handle:
@@ -105,6 +109,11 @@ def main():
           + ", ".join(f"{rule} {count}" for rule, count in stock.most_common()))
     unchecked = sorted(set((column, row) for column in range(columns) for row in range(rows)) - union)
     print(f"drc_windows: {len(unchecked)} windows not checked")
+    if args.map:
+        for row in reversed(range(rows)):
+            cells = "".join(str(min(draws[(column, row)], 9)) if draws[(column, row)] else "."
+                            for column in range(columns))
+            print(f"drc_windows: map row {row:2d} {cells}")
     return 1 if judged_total else 0
 
 
