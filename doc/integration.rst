@@ -11,16 +11,12 @@ document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
 The figures in these notes belong to route_19, the final layout, built by
-``make final gds views`` at commit e9bfb4f. The release run rebuilt the same layout,
-down to an identical DEF, from a clean checkout of commit 9933963 and ran the project's
-own checks on it. Its sign-off ran at commits 97f2c49 and 52aa656; 52aa656 is release 1.0. That commit
-changes no RTL, constraint or flow file and, among the views, only the header line of the
-Vt mix report. Each table names its run and the report that gave its figures.
-
-The release sign-off at commit 97f2c49 passed 30 checks and failed the record check,
-whose stored setup slack was still route_18's. Commit 52aa656 renewed the stored slack
-figures from route_19, and the release sign-off then ended in ``SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels``. The
-sign-off also found the views in the repository equal to those of the rebuilt layout.
+``make final gds views`` at commit e9bfb4f. Release 1.0 is commit 5f627c3: a clean
+checkout of it rebuilt the same layout, down to a GDS identical byte for byte, and ran
+the project's own checks and the whole sign-off with the release bars
+(``make signoff SIGNOFF_FLAGS=--release``, the release run), which ended in
+``SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels``. The sign-off also found the views in the repository equal to those
+of the rebuilt layout. Each table names its run and the report that gave its figures.
 
 Two instances
 -------------
@@ -376,7 +372,7 @@ and the clock uncertainties of the constraints. The table gives the worst setup 
 slack of each mode and corner. Paths that end at an output port are reported apart, and
 they keep at least 49.2 ps of setup and 52.1 ps of hold in both modes.
 
-.. list-table:: Worst slack (route_19, release sign-off at commit 97f2c49)
+.. list-table:: Worst slack (route_19, release run at commit 5f627c3)
    :header-rows: 1
 
    * - Mode
@@ -415,7 +411,7 @@ such register's clock arrival from that mean. ``clk`` has 307 port registers and
 functional mode and 500 ps for ``pclk`` and for both clocks in scan shift. The scan
 shift mode gives the same skews as the functional mode.
 
-.. list-table:: Port register skew, functional mode (route_19, release sign-off at commit 97f2c49)
+.. list-table:: Port register skew, functional mode (route_19, release run at commit 5f627c3)
    :header-rows: 1
 
    * - Clock
@@ -491,7 +487,7 @@ The sign-off computes the power at TT from the activity of the bench's workload 
 1.35 GHz, without glitches. The memories' power is only what their typical Liberty views
 and the sign-off configuration's full-load figures state, so it is an estimate.
 
-.. list-table:: Power on the workload at TT (route_19, release sign-off at commit 97f2c49)
+.. list-table:: Power on the workload at TT (route_19, release run at commit 5f627c3)
    :header-rows: 1
 
    * - Part
@@ -507,7 +503,7 @@ drop of the chip grid up to those pins adds to the block's own. If your chip hol
 static drop from its supply to the block's cells within the same 3%, the chip grid may
 take only what the block leaves.
 
-.. list-table:: Static IR drop at TT (route_19, release sign-off at commit 97f2c49)
+.. list-table:: Static IR drop at TT (route_19, release run at commit 5f627c3)
    :header-rows: 1
 
    * - Rail
@@ -539,7 +535,7 @@ The block has 12 scan chains with ``scan_en``, ``scan_in[11:0]`` and ``scan_out[
 Hold ``scan_en`` low in functional mode, where it is the shift enable and the test enable
 of every clock gate. The chains are stitched after placement, and they hold 17,680 flops.
 
-.. list-table:: Scan chains (route_19, scan flush of the release run at commit 9933963, scripts/scan_flush.sh)
+.. list-table:: Scan chains (route_19, scan flush of the release run at commit 5f627c3, scripts/scan_flush.sh)
    :header-rows: 1
 
    * - Chains

@@ -31,11 +31,11 @@ placed cells, taps and memories. The specification's floorplan section gives
 the derivation. The planned size is 61,300 cells, the first synthesis at four
 lanes, with a ceiling of 123,000.
 
-Figures come from the final layout route_19, built by `make signoff` from a
-clean checkout of commit 9933963, and from the release sign-off run of that
-build at commit 97f2c49 (`signoff run signoff/pisces_rsb.toml --release
--j 10`), unless the last column says otherwise. Power, the memories' leakage and IR drop rest
-on the abstract memory models and are estimates.
+Figures come from the final layout route_19 as `make signoff
+SIGNOFF_FLAGS=--release` built and checked it from a clean checkout of the
+release commit 5f627c3 (the release run), unless the last column says
+otherwise. Power, the memories' leakage and IR drop rest on the abstract
+memory models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ on the abstract memory models and are estimates.
 | clk skew at SS, no derate | 40 ps | 32.0 ps (TT 34.6 ps, FF 39.6 ps) | clock report, route_19 |
 | clock slew | 60 ps at TT | 36.3 ps | release sign-off, clocks |
 | router DRC markers | 0 | 0 | route and ECO stages, release sign-off routing |
-| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 197 of 637 windows of route_19 over 2 draws | release sign-off drc and draws with other seeds |
+| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 318 of 637 windows of route_19 over 9 draws | release sign-off drc and draws with seeds 1 to 8 |
 | static IR drop per rail (estimate) | 3% | VDD 2.17%, VSS 1.57% | release sign-off, ir |
 | power on the workload at TT (estimate) | | 174.7 mW, of which 147.5 mW in the memories | release sign-off, power |
 | TT leakage of the logic cells, before and after Vt recovery | | 81.1 uW and 75.7 uW, of which 52.7 uW in the clock network (route_17: 129.4 uW, 107.9 uW in its tree) | Vt recovery stage, route_19 |
@@ -58,34 +58,42 @@ on the abstract memory models and are estimates.
 | mutants | 85% (all), 70% (control) | 90% and 95% | release sign-off, mutants |
 | planted faults of the design review | each caught | 9 of 9 | release sign-off, faults |
 | scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush, route_19 |
-| hand-off views | each check passes | 20 of 21 items pass | view check, route_19 |
+| hand-off views | each check passes | 20 of 21 items pass | view check, release run |
+| equivalence of the final netlist with the RTL | proved | proved by the sign-off and by the own run (two proofs) | release sign-off equiv, own equivalence run |
 
 ## Release 1.0
 
-Release 1.0 is commit 52aa656. Its layout is route_19, which a clean checkout
-of commit 9933963 rebuilt with `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=8` (the DEF came out identical to the one built during the
-work), and on which that target ran the project's own checks. The whole
-sign-off with the release bars then ran in the same checkout on the same
-build, three times: at 9933963 it stopped at the rebuilt check (the committed
-Vt-mix view named a scratch folder); at 97f2c49, which took that view from the
-release build, it passed 30 checks and failed the record check on route_18's
-recorded setup slack; at 52aa656, which renewed the recorded slack from
-route_19 (`signoff run --only slack --record`), it ended in
-**SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels**. No input of the flow changed between the three
-commits. The record is [runs/release_1.0.rst](runs/release_1.0.rst).
+Release 1.0 is commit 5f627c3, with the layout route_19. A clean checkout of
+that commit, with an empty build folder, ran
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7
+
+which rebuilt route_19 from the RTL (its GDS equals the working build's byte
+for byte), ran the project's own checks and the whole sign-off with the
+release bars:
+
+**SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels**.
+
+The target itself failed, on the one listed item of the own view check. A
+clean checkout of fe9f1d5 had run the same target with `--record` first
+(SIGNOFF PASS, 30 passed; the record check writes and compares nothing), and
+5f627c3 took its figures into runs/signoff.csv, so every recorded figure is
+route_19's. The record of both runs, the timing before and after the Vt
+recovery and the DRC draws is [runs/release_1.0.rst](runs/release_1.0.rst).
+An earlier candidate, 52aa656, passed the release bars without a clean
+`make signoff` at its own commit and was replaced.
 
 Signed off at release: every check of the sign-off on route_19 with the
 release bars, among them slack in both modes (setup +21.3 ps at SS, hold
 +8.7 ps at FF), clocks, IR drop (VDD 2.17%, VSS 1.57%), DRC on the drawn
 windows, LVS, equivalence, bench, coverage, mutants, the nine planted faults,
-the goals, the rebuilt views and the record. The own clock report meets both
-targets.
+the goals, the rebuilt views and the record. The own checks pass but for the
+view item: scan flush, reset X check, equivalence, clock report (both targets
+met), utilization, Vt mix, floorplan and scan.
 
-Open at release: the view check's `fft_ready` hold item (so `make signoff`
-fails on it), DRC beyond the 197 windows of route_19 that were drawn, and the
-own equivalence run, which gives no answer. The record holds route_19's slack
-figures and route_18's other figures, which the release run found within 2%.
+Open at release: the view check's `fft_ready` hold item, whose cause lies in
+the timing model writer (so `make signoff` fails on it), and DRC beyond the
+318 windows of route_19 that 9 draws reached.
 
 ## What is closed and what is open
 
@@ -112,6 +120,12 @@ Closed:
   run (`[[rebuilt]]`); the GDS, netlists and SPEF are listed in
   [views/MANIFEST.rst](views/MANIFEST.rst).
 - The integration notes give measured figures, each naming its run.
+- The own equivalence run proves the final netlist equal to the RTL in two
+  steps, RTL to the synthesized netlist and that to the final netlist with
+  the clock gate copies allowed (`make equiv`, 2 to 3 minutes), and fails on
+  a netlist with one gate changed. CI and `make signoff` run it.
+- The whole sign-off with `--record` passed on route_19, so the record holds
+  the final layout's figures.
 
 Open:
 
@@ -121,14 +135,15 @@ Open:
   item. `make model_hold_probe` places the gap in the timing model writer: it
   gives a rising `fft_ready` 14.3 ps more hold constraint at SS than the timer
   finds on the same netlist and parasitics (10.0 ps at TT, 7.2 ps at FF),
-  while the falling edge, and both edges of `ing_valid[0]`, agree within
+  while the falling edge, and both edges of `ing_valid[0]` at SS, agree within
   0.12 ps. The model errs on the safe side; the integration notes give the
   figures.
-- DRC ran on 197 of route_19's 637 windows in 2 draws, and
-  on 234 of route_18's in three; no draw reached the whole die.
-- The own equivalence run (`make equiv`) ends without an answer (exit 2) on
-  the netlist whose clock gates are copied, with copies allowed; the sign-off's
-  equiv check passes on the same netlist, and CI now uses it.
+- DRC ran on 318 of route_19's 637 windows in 9 draws (the release run's and
+  seeds 1 to 8), without a marker outside the stock rules. The draws fall
+  mostly on the centre and on the north and south row bands, and seldom over
+  the memory banks or the east ends of the row bands: the last draws added
+  8 to 13 windows each, so further seeds reach little more
+  (`scripts/drc_windows.py --map`).
 
 Known weaknesses:
 
@@ -138,7 +153,8 @@ Known weaknesses:
   up to 17 ps less from its smaller slews.
 - The clock gates are copied into 4,978 cells for 17,561 clock pins. The
   sign-off's equivalence and structure checks accept them; the own
-  equivalence run does not decide.
+  equivalence run proves the copies only against the synthesized netlist,
+  not against the RTL in one step.
 - The flow's own timing and the sign-off's differ by up to 13 ps on paths
   through cells that the Vt recovery swaps to RVT, so the recovery keeps 30 ps
   of slack on each swapped cell.
@@ -153,7 +169,7 @@ Known weaknesses:
   only inside the APB reset window.
 - Two lanes are simulated only outside the sign-off (`+define+RSB_LANES=2`,
   see [tb/README.rst](tb/README.rst)).
-- The scan flush runs at zero delay. The own equivalence job treats an unknown
+- The scan flush runs at zero delay. The first own equivalence job treats an unknown
   of the RTL as a don't-care, because the output FIFO (20 entries) is read with
   a 5-bit pointer.
 - Power, the memories' leakage and IR drop rest on the abstract memory models.
@@ -172,9 +188,9 @@ The test command, which CI runs, is
 
 It runs the sign-off's functional checks (lock, design, bench, coverage and
 mutants) beside the flow to GDS at full size, then the early sign-off of the
-placed layout, the sign-off's placement, macro, grid, routing and slack checks
-of the routed layout, the floorplan and scan check, and equivalence of the
-routed netlist with the RTL.
+placed layout, the sign-off's placement, macro, grid, routing, slack and
+equivalence checks of the routed layout, the floorplan and scan check, and
+the own equivalence run on the final netlist.
 
 Other targets:
 
@@ -183,7 +199,8 @@ Other targets:
 | `make final gds views` | the flow from synthesis to the routed layout (clock balance, ECO and Vt recovery included), its GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, Vt-mix report) |
 | `make check_views` | the check of the hand-off views against each other and the flat timing of the layout |
 | `make manifest` | the list of the uncommitted hand-off files with sizes and checksums (`views/MANIFEST.rst`) |
-| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, clock report, utilization, Vt mix, floorplan and scan, views), and the whole sign-off; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, equivalence, clock report, utilization, Vt mix, floorplan and scan, views), and the whole sign-off; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make model_hold_probe` | the model's hold constraint of `fft_ready` against the timer's at SS, TT and FF (prints, judges nothing) |
 | `make floorplan_picture route_picture` | the pictures in `runs/` |
 | `make model` | the Murphi models of the buffer's ownership rules (outside CI) |
 | `make scan_flush xcheck equiv NETLIST=build/pisces_rsb/final.v` | the scan flush, the reset X check and equivalence of one netlist |
