@@ -130,147 +130,163 @@ module rsb_bank_array
 
   // place banks
   rsb_sram_256x128 u_bank_0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_row[0]),
-    .wdata (pair_wdata[0]),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_row[0]),
+    .wdata   (pair_wdata[0]),
+    .rdata   (bank_rdata[0])
   );
 
   rsb_sram_256x128 u_bank_1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_row[1]),
-    .wdata (pair_wdata[0]),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_row[1]),
+    .wdata   (pair_wdata[0]),
+    .rdata   (bank_rdata[1])
   );
 
   rsb_sram_256x128 u_bank_2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_row[2]),
-    .wdata (pair_wdata[1]),
-    .rdata (bank_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_row[2]),
+    .wdata   (pair_wdata[1]),
+    .rdata   (bank_rdata[2])
   );
 
   rsb_sram_256x128 u_bank_3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_row[3]),
-    .wdata (pair_wdata[1]),
-    .rdata (bank_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_row[3]),
+    .wdata   (pair_wdata[1]),
+    .rdata   (bank_rdata[3])
   );
 
   rsb_sram_256x128 u_bank_4 (
-    .clk   (clk),
-    .ce    (bank_ce[4]),
-    .we    (bank_we[4]),
-    .addr  (bank_row[4]),
-    .wdata (pair_wdata[2]),
-    .rdata (bank_rdata[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[4]),
+    .we      (bank_we[4]),
+    .addr    (bank_row[4]),
+    .wdata   (pair_wdata[2]),
+    .rdata   (bank_rdata[4])
   );
 
   rsb_sram_256x128 u_bank_5 (
-    .clk   (clk),
-    .ce    (bank_ce[5]),
-    .we    (bank_we[5]),
-    .addr  (bank_row[5]),
-    .wdata (pair_wdata[2]),
-    .rdata (bank_rdata[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[5]),
+    .we      (bank_we[5]),
+    .addr    (bank_row[5]),
+    .wdata   (pair_wdata[2]),
+    .rdata   (bank_rdata[5])
   );
 
   rsb_sram_256x128 u_bank_6 (
-    .clk   (clk),
-    .ce    (bank_ce[6]),
-    .we    (bank_we[6]),
-    .addr  (bank_row[6]),
-    .wdata (pair_wdata[3]),
-    .rdata (bank_rdata[6])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[6]),
+    .we      (bank_we[6]),
+    .addr    (bank_row[6]),
+    .wdata   (pair_wdata[3]),
+    .rdata   (bank_rdata[6])
   );
 
   rsb_sram_256x128 u_bank_7 (
-    .clk   (clk),
-    .ce    (bank_ce[7]),
-    .we    (bank_we[7]),
-    .addr  (bank_row[7]),
-    .wdata (pair_wdata[3]),
-    .rdata (bank_rdata[7])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[7]),
+    .we      (bank_we[7]),
+    .addr    (bank_row[7]),
+    .wdata   (pair_wdata[3]),
+    .rdata   (bank_rdata[7])
   );
 
   rsb_sram_256x128 u_bank_8 (
-    .clk   (clk),
-    .ce    (bank_ce[8]),
-    .we    (bank_we[8]),
-    .addr  (bank_row[8]),
-    .wdata (pair_wdata[4]),
-    .rdata (bank_rdata[8])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[8]),
+    .we      (bank_we[8]),
+    .addr    (bank_row[8]),
+    .wdata   (pair_wdata[4]),
+    .rdata   (bank_rdata[8])
   );
 
   rsb_sram_256x128 u_bank_9 (
-    .clk   (clk),
-    .ce    (bank_ce[9]),
-    .we    (bank_we[9]),
-    .addr  (bank_row[9]),
-    .wdata (pair_wdata[4]),
-    .rdata (bank_rdata[9])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[9]),
+    .we      (bank_we[9]),
+    .addr    (bank_row[9]),
+    .wdata   (pair_wdata[4]),
+    .rdata   (bank_rdata[9])
   );
 
   rsb_sram_256x128 u_bank_10 (
-    .clk   (clk),
-    .ce    (bank_ce[10]),
-    .we    (bank_we[10]),
-    .addr  (bank_row[10]),
-    .wdata (pair_wdata[5]),
-    .rdata (bank_rdata[10])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[10]),
+    .we      (bank_we[10]),
+    .addr    (bank_row[10]),
+    .wdata   (pair_wdata[5]),
+    .rdata   (bank_rdata[10])
   );
 
   rsb_sram_256x128 u_bank_11 (
-    .clk   (clk),
-    .ce    (bank_ce[11]),
-    .we    (bank_we[11]),
-    .addr  (bank_row[11]),
-    .wdata (pair_wdata[5]),
-    .rdata (bank_rdata[11])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[11]),
+    .we      (bank_we[11]),
+    .addr    (bank_row[11]),
+    .wdata   (pair_wdata[5]),
+    .rdata   (bank_rdata[11])
   );
 
   rsb_sram_256x128 u_bank_12 (
-    .clk   (clk),
-    .ce    (bank_ce[12]),
-    .we    (bank_we[12]),
-    .addr  (bank_row[12]),
-    .wdata (pair_wdata[6]),
-    .rdata (bank_rdata[12])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[12]),
+    .we      (bank_we[12]),
+    .addr    (bank_row[12]),
+    .wdata   (pair_wdata[6]),
+    .rdata   (bank_rdata[12])
   );
 
   rsb_sram_256x128 u_bank_13 (
-    .clk   (clk),
-    .ce    (bank_ce[13]),
-    .we    (bank_we[13]),
-    .addr  (bank_row[13]),
-    .wdata (pair_wdata[6]),
-    .rdata (bank_rdata[13])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[13]),
+    .we      (bank_we[13]),
+    .addr    (bank_row[13]),
+    .wdata   (pair_wdata[6]),
+    .rdata   (bank_rdata[13])
   );
 
   rsb_sram_256x128 u_bank_14 (
-    .clk   (clk),
-    .ce    (bank_ce[14]),
-    .we    (bank_we[14]),
-    .addr  (bank_row[14]),
-    .wdata (pair_wdata[7]),
-    .rdata (bank_rdata[14])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[14]),
+    .we      (bank_we[14]),
+    .addr    (bank_row[14]),
+    .wdata   (pair_wdata[7]),
+    .rdata   (bank_rdata[14])
   );
 
   rsb_sram_256x128 u_bank_15 (
-    .clk   (clk),
-    .ce    (bank_ce[15]),
-    .we    (bank_we[15]),
-    .addr  (bank_row[15]),
-    .wdata (pair_wdata[7]),
-    .rdata (bank_rdata[15])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[15]),
+    .we      (bank_we[15]),
+    .addr    (bank_row[15]),
+    .wdata   (pair_wdata[7]),
+    .rdata   (bank_rdata[15])
   );
 
   // track read returns

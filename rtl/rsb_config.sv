@@ -233,15 +233,16 @@ module rsb_config
   assign coef_wmask = apb_addr_hold[2] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
 
   rsb_regfile_128x64 u_coef (
-    .wclk  (pclk),
-    .wen   (coef_wen),
-    .waddr (apb_addr_hold[9:3]),
-    .wdata (coef_wdata),
-    .wmask (coef_wmask),
-    .rclk  (clk),
-    .ren   (coef_ren),
-    .raddr (coef_raddr),
-    .rdata (coef_rdata)
+    .wclk    (pclk),
+    .scan_en (scan_en),
+    .wen     (coef_wen),
+    .waddr   (apb_addr_hold[9:3]),
+    .wdata   (coef_wdata),
+    .wmask   (coef_wmask),
+    .rclk    (clk),
+    .ren     (coef_ren),
+    .raddr   (coef_raddr),
+    .rdata   (coef_rdata)
   );
 
   // core domain

@@ -270,27 +270,29 @@ module rsb_emit
   assign stage_1_ren = pipe_valid[PREFIX_READ_STAGE] & pipe_tail[PREFIX_READ_STAGE] & pipe_word_end[PREFIX_READ_STAGE];
 
   rsb_regfile_64x64 u_stage_0 (
-    .wclk  (clk),
-    .wen   (stage_0_wen),
-    .waddr (pipe_stage_addr[LANE_DEPTH]),
-    .wdata (stage_0_wdata),
-    .wmask ('1),
-    .rclk  (clk),
-    .ren   (stage_0_ren),
-    .raddr (pipe_stage_addr[PREFIX_READ_STAGE]),
-    .rdata (stage_0_rdata)
+    .wclk    (clk),
+    .scan_en (scan_en),
+    .wen     (stage_0_wen),
+    .waddr   (pipe_stage_addr[LANE_DEPTH]),
+    .wdata   (stage_0_wdata),
+    .wmask   ('1),
+    .rclk    (clk),
+    .ren     (stage_0_ren),
+    .raddr   (pipe_stage_addr[PREFIX_READ_STAGE]),
+    .rdata   (stage_0_rdata)
   );
 
   rsb_regfile_64x64 u_stage_1 (
-    .wclk  (clk),
-    .wen   (stage_1_wen),
-    .waddr (pipe_stage_addr[LANE_DEPTH]),
-    .wdata (stage_1_wdata),
-    .wmask ('1),
-    .rclk  (clk),
-    .ren   (stage_1_ren),
-    .raddr (pipe_stage_addr[PREFIX_READ_STAGE]),
-    .rdata (stage_1_rdata)
+    .wclk    (clk),
+    .scan_en (scan_en),
+    .wen     (stage_1_wen),
+    .waddr   (pipe_stage_addr[LANE_DEPTH]),
+    .wdata   (stage_1_wdata),
+    .wmask   ('1),
+    .rclk    (clk),
+    .ren     (stage_1_ren),
+    .raddr   (pipe_stage_addr[PREFIX_READ_STAGE]),
+    .rdata   (stage_1_rdata)
   );
 
   // feed coefficients and prefixes

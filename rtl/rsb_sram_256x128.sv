@@ -1,7 +1,10 @@
 // Sample bank wrapper
+// The bank is clocked only in cycles in which it is selected: its clock gate
+// is enabled by the select, and scan_en opens it in scan shift.
 
 module rsb_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,8 +12,18 @@ module rsb_sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_mem (
+  logic bank_clk;
+
+  // gate the bank clock by its select
+  rsb_clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (ce),
+    .test_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  fakeram_256x128 u_mem (
+    .clk     (bank_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
