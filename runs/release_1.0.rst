@@ -75,8 +75,6 @@ The project's own checks in the same target::
 
     scan flush: all chains pass  (12 chains of 1,473 and 1,474 flops)
     xcheck: every control output is known after reset
-    equiv: job synth, eqcheck exit 0, 58 s
-    equiv: job layout, eqcheck exit 0, 142 s
     report_clock: ss: clk  insertion  334.7 ps, skew   32.0 ps over 17561 sinks
     report_clock: ss: PASS: clk skew and insertion at SS within 40.0 ps and 350.0 ps
     report_utilization: PASS: every instance placed, utilization at most 75.0 %  (65.7 %)
@@ -84,6 +82,10 @@ The project's own checks in the same target::
     check_floorplan: all checks passed
     check_views: FAIL timing SS: fft_ready hold: model 67.0 ps, flat 75.7 ps
     check_views: 20 passed, 1 failed
+
+The own equivalence run passed both its jobs, the synthesized netlist against the RTL in
+58 s and the final netlist against the synthesized one in 142 s. Its verdict lines are
+kept with the tools' log excerpts.
 
 So the target failed, on the view check's ``fft_ready`` item alone. ``make
 model_hold_probe`` places that gap in the timing model writer: it gives a rising
