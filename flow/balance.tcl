@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_balance.tcl
+source flow/clock_checks.tcl
 set_thread_count 8
 read_db $build_dir/routed.odb
 
@@ -20,6 +21,8 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 # Only masters of the same footprint are swapped, so the wires stay as they
 # are and the ECO that follows times the result.
 balance_clock_tree balance
+check_clock_stages balance $clock_stages
+check_gate_test_enables balance
 report_worst_slack -max
 report_worst_slack -min
 

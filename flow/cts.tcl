@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_balance.tcl
+source flow/clock_checks.tcl
 set_thread_count 8
 read_db $build_dir/placed.odb
 read_lef -library $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -47,24 +48,40 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# give each memory a leaf buffer of its own
-# The banks and the two-port memories take their clock from a buffer beside
-# their clock pins, in the rows next to their pair registers. The buffer is a
-# leaf driver like any clock gate or register buffer, so the memories are
-# clocked at the same depth as their registers.
-set memory_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict lappend memory_pins [[$iterm getInst] getName] $iterm
-    }
-}
+# give each memory a gate and a leaf buffer of its own
+# Each memory's clock comes from the gate in its wrapper, which then drives
+# only a BUFx12f beside the memory's clock pins and is placed next to it. The
+# gate takes a branch buffer's place in the tree and the buffer a leaf's, so
+# the memories are clocked at the same depth as their registers. An ICGx1
+# driving a 25 fF memory pin alone takes about 146 ps at SS.
 set memory_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
+set memory_gates {}
+set memory_items {}
+set apb_memory_gates {}
 set leaf_drivers {}
-dict for {memory pins} $memory_pins {
-    set inst [$block findInst $memory]
+set branch_items {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set memory [[lindex $pins 0] getInst]
+    if {[llength $pins] != [llength [$gated_net getITerms]] - 1} {
+        error "cts: gate [$gate getName] drives [$memory getName] and other sinks"
+    }
     lassign [iterm_centre [lindex $pins 0]] px py
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$memory getBBox]
+    if {[[$memory getMaster] getName] eq "fakeram_256x128"} {
         set bottom [expr {double([$box yMin]) / $dbu - $macro_halo - $row_height}]
         set top [expr {double([$box yMax]) / $dbu + $macro_halo}]
         set x $px
@@ -73,19 +90,29 @@ dict for {memory pins} $memory_pins {
         set x [expr {double([$box xMax]) / $dbu + $macro_halo + 1.0}]
         set y $py
     }
-    set buffer [odb::dbInst_create $block $memory_master ${memory}_clock_buffer]
+    set name [$memory getName]_[[[lindex $pins 0] getMTerm] getName]
+    set buffer [odb::dbInst_create $block $memory_master ${name}_clock_buffer]
     place_at $buffer $x $y
-    set net [odb::dbNet_create $block ${memory}_clock]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $net
     }
-    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm A] connect $gated_net
+    $gated_net setSigType CLOCK
+    $gate swapMaster $gate_master
+    place_at $gate [expr {$x + 1.5}] $y
     lappend leaf_drivers [list $buffer]
+    if {[[$gate findITerm CLK] getNet] eq $clock_net} {
+        lappend memory_gates $gate
+        lappend memory_items [list [$gate findITerm CLK] $x $y]
+    } else {
+        lappend apb_memory_gates $gate
+    }
 }
-puts "cts: [dict size $memory_pins] memories on leaf buffers of their own"
+puts "cts: [llength $memory_gates] memory gates on clk and [llength $apb_memory_gates] on pclk, each with a leaf buffer"
 
 # split sinks into clusters by location
 # Each call cuts the list into as many parts of near-equal count as the
@@ -128,22 +155,21 @@ proc sink_list {iterms} {
     }
 }
 
-# clone the clock gates into their register clusters
-# Each gate's registers are split into clusters of at most four within about
-# 12 um, and every cluster gets an LVT copy of the gate beside it, with the
-# same enable and test enable. A clock gate's delay at SS grows by 5 ps for
-# each fF it drives, so it drives about 3 fF, in the time that a leaf buffer
-# takes for twelve registers. Every gated register then sits one gate below its
-# branch, as every ungated register sits one leaf buffer below it. A wide
-# gate left whole needed a tree of three or four levels below it.
-set cluster_size 4
-set cluster_span 12.0
-set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
+# give each register cluster of a clock gate a copy of the gate and a leaf
+# Each gate's registers are split into clusters of at most
+# $gated_cluster_size within about $gated_cluster_span um. Every cluster gets
+# an LVT copy of the gate with the same enable and test enable, and a leaf
+# buffer beside it that drives the registers. The copy drives only the
+# buffer's input, about 3 fF, at which an ICGx1 is as fast as a branch
+# buffer, so a gated register sits as deep as an ungated one and only the
+# copy's clock pin toggles while the enable is low.
+set gated_leaf_master [$db findMaster $gated_leaf_cell]
 set clones 0
+set gated_leaves 0
 set gates {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $memory_gates} {
         lappend gates $inst
     }
 }
@@ -156,38 +182,48 @@ foreach gate $gates {
         }
     }
     set index 0
-    foreach cluster [split_sinks [sink_list $loads] $cluster_size $cluster_span] {
+    foreach cluster [split_sinks [sink_list $loads] $gated_cluster_size $gated_cluster_span] {
         lassign [centroid $cluster] x y
         if {$index == 0} {
             set driver $gate
+            set driver_net $gated_net
             $gate swapMaster $gate_master
         } else {
             set driver [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
             foreach pin {ENA SE} {
                 [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
-            $net setSigType CLOCK
-            [$driver findITerm GCLK] connect $net
-            foreach sink $cluster {
-                [lindex $sink 0] disconnect
-                [lindex $sink 0] connect $net
-            }
+            [$driver findITerm CLK] connect $clock_net
+            set driver_net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            $driver_net setSigType CLOCK
+            [$driver findITerm GCLK] connect $driver_net
             incr clones
         }
+        set buffer [odb::dbInst_create $block $gated_leaf_master clock_gated_leaf_$gated_leaves]
+        set net [odb::dbNet_create $block clock_gated_leaf_${gated_leaves}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach sink $cluster {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        [$buffer findITerm A] connect $driver_net
         place_at $driver $x $y
-        lappend leaf_drivers [list $driver]
+        place_at $buffer [expr {$x + 1.5}] $y
+        lappend leaf_drivers [list $driver] [list $buffer]
+        lappend branch_items [list [$driver findITerm CLK] $x $y]
+        incr gated_leaves
         incr index
     }
 }
-puts "cts: [llength $gates] clock gates, $clones copies added beside their registers"
+puts "cts: [llength $gates] clock gates, $clones copies added, $gated_leaves register clusters on leaf buffers below them"
 
 # give the ungated registers leaf buffers
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set registers {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] || [string match *_clock_buffer [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     lappend registers $iterm
@@ -211,16 +247,18 @@ foreach group [list $registers] {
 }
 puts "cts: [llength $registers] ungated registers on $leaf_index leaf buffers, [llength $leaf_drivers] leaf drivers in all"
 
-# hang the leaf drivers on branch and sector buffers
-# Leaf drivers are split by location into groups of at most eight, each with
-# a branch buffer at its centre, and the branch buffers again into groups of
-# at most eight, each with a sector buffer.
+# hang the ungated leaves on branch buffers, and the seventh stage on sectors
+# Groups of at most eight ungated leaf buffers within about $branch_span um
+# get a branch buffer at their centre. The branch buffers and gate copies are
+# split by location into groups of at most $sector_fanout within about
+# $sector_span um, each under a sector buffer, since a group cut by count
+# alone reached 190 um across. The memory gates stand apart at the memories'
+# pin edges and get sectors of their own, at most $memory_sector_fanout each.
 set drivers {}
-foreach item $leaf_drivers {
+foreach item [lrange $leaf_drivers [expr {[llength $leaf_drivers] - $leaf_index}] end] {
     set driver [lindex $item 0]
-    set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     lassign [inst_centre $driver] x y
-    lappend drivers [list $pin $x $y]
+    lappend drivers [list [$driver findITerm A] $x $y]
 }
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set sector_master [$db findMaster BUFx16f_ASAP7_75t_L]
@@ -247,9 +285,10 @@ proc hang_groups {groups master prefix} {
     return $buffers
 }
 
-set branches [hang_groups [split_sinks $drivers 8 1000.0] $branch_master clock_branch]
-set sectors [hang_groups [split_sinks $branches 8 1000.0] $sector_master clock_sector]
-puts "cts: [llength $drivers] leaf drivers, [llength $branches] branch and [llength $sectors] sector buffers"
+set branches [hang_groups [split_sinks $drivers 8 $branch_span] $branch_master clock_branch]
+set sectors [hang_groups [concat [split_sinks [concat $branches $branch_items] $sector_fanout $sector_span] \
+    [split_sinks $memory_items $memory_sector_fanout $sector_span]] $sector_master clock_sector]
+puts "cts: [llength $drivers] ungated leaf buffers on [llength $branches] branch buffers, [llength $branch_items] gate copies, [llength $memory_items] memory gates, [llength $sectors] sector buffers"
 
 # build the top tree
 # The sectors are halved by count three times, and each part gets a buffer
@@ -332,13 +371,14 @@ foreach net $tree_nets {
 }
 set tree_buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|root|h\d|sector|branch|leaf)|_clock_buffer$} [$inst getName]]} {
+    if {[regexp {^clock_(trunk|root|h\d|sector|branch|leaf|gated_leaf)|_clock_buffer$} [$inst getName]]} {
         lappend tree_buffers $inst
     }
 }
 
 # legalize the hand-placed cells
 detailed_placement
+check_clock_stages cts $clock_stages
 
 # balance the tree by threshold voltage
 # Every register sits eight stages from the clk port, but a leaf driver's
@@ -351,7 +391,8 @@ balance_clock_tree cts
 # keep the tree through repair
 # Repair may neither resize nor swap the Vt of any cell of the tree, since
 # that would undo the balance.
-set_dont_touch [concat [lmap buffer $tree_buffers {$buffer getName}] [lmap item $leaf_drivers {[lindex $item 0] getName}]]
+set_dont_touch [concat [lmap buffer $tree_buffers {$buffer getName}] [lmap item $leaf_drivers {[lindex $item 0] getName}] \
+    [lmap gate [concat $memory_gates $apb_memory_gates] {$gate getName}]]
 
 # build the pclk tree
 # The APB domain's gated nets get their trees first, since the builder
@@ -359,7 +400,7 @@ set_dont_touch [concat [lmap buffer $tree_buffers {$buffer getName}] [lmap item 
 set apb_gated_nets {}
 foreach iterm [$apb_clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $apb_memory_gates} {
         lappend apb_gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -467,6 +508,10 @@ report_checks -path_delay max -corner ss -group_path_count 10 -fields {fanout ca
 report_checks -path_delay min -corner ff -group_path_count 10 > $build_dir/reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_limits.rpt
 report_design_area
+
+# check the tree once repaired
+check_clock_stages cts $clock_stages
+check_gate_test_enables cts
 
 # save
 write_db $build_dir/cts.odb

@@ -66,6 +66,20 @@ set tap_distance 25
 # scan
 set scan_chain_count 12
 
+# clock tree
+# Every clk sink sits eight stages below the port: trunk, root, three
+# halvings of the load, a sector buffer, a branch buffer or clock gate, and a
+# leaf buffer. A gate's registers are clustered by location, each cluster on
+# a copy of the gate and a leaf buffer below it.
+set clock_stages 8
+set gated_cluster_size 16
+set gated_cluster_span 40.0
+set gated_leaf_cell BUFx6f_ASAP7_75t_L
+set branch_span 40.0
+set sector_fanout 12
+set sector_span 50.0
+set memory_sector_fanout 4
+
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

@@ -199,6 +199,43 @@ if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal swit
 puts [format "report_clock: %s: leakage %.1f uW in the clock network's cells, %.1f uW in all cells, memories included" \
     $corner [expr {$network_leakage * 1e6}] [expr {$total_leakage * 1e6}]]
 
+# report the memory gates' enable slack
+# Each memory's clock gate must see its enable settle before the rising edge
+# at the gate, one stage ahead of the memory. The constraints are read again
+# so that these slacks carry the OCV derates.
+read_sdc constraints/func.sdc
+set memory_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set memory ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+            foreach far [[[$load findITerm Y] getNet] getITerms] {
+                if {[[[$far getInst] getMaster] isBlock]} {
+                    set memory [[$far getInst] getName]
+                }
+            }
+        }
+    }
+    if {$memory eq ""} {
+        continue
+    }
+    set pin [get_pins "[string map {\\ ""} [$inst getName]]/ENA"]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "" || $hold eq "" || abs($setup) > 1e6 || abs($hold) > 1e6} {
+        fail "no enable slack at the gate of $memory"
+    }
+    puts [format "report_clock: %s: memory gate %-40s enable setup slack %6.1f ps, hold slack %6.1f ps" $corner [$inst getName] $setup $hold]
+    incr memory_gates
+}
+if {$memory_gates == 0} {
+    fail "no memory clock gates found"
+}
+
 foreach failure $failures {
     puts "report_clock: $corner: FAIL: $failure"
 }

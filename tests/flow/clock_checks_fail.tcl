@@ -1,0 +1,56 @@
+# Clock tree checks on a broken tree
+
+source flow/settings.tcl
+source flow/clock_checks.tcl
+read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
+
+proc expect_failure {name script} {
+    if {[catch {uplevel 1 $script} message]} {
+        puts "clock_checks_test: $name fails as it must: $message"
+        return
+    }
+    puts "clock_checks_test: FAIL: $name passed on a broken tree"
+    exit 1
+}
+
+# check the tree as built
+check_clock_stages clock_checks_test $clock_stages
+check_gate_test_enables clock_checks_test
+
+# move a memory gate's test enable off scan_en
+set memory_gate ""
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_bank_0.u_clock_gate* [$inst getName]]} {
+        set memory_gate $inst
+    }
+}
+if {$memory_gate eq ""} {
+    puts "clock_checks_test: FAIL: no clock gate of u_bank_0"
+    exit 1
+}
+$memory_gate setDoNotTouch 0
+set test_enable [$memory_gate findITerm SE]
+set scan_net [$test_enable getNet]
+$test_enable disconnect
+set loose_net [odb::dbNet_create $block clock_checks_test_loose]
+$test_enable connect $loose_net
+expect_failure "the test enable check" {check_gate_test_enables clock_checks_test}
+$test_enable disconnect
+$test_enable connect $scan_net
+check_gate_test_enables clock_checks_test
+
+# hang a register one stage higher
+set leaf [$block findInst clock_leaf_0]
+$leaf setDoNotTouch 0
+set sink ""
+foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+        set sink $iterm
+        break
+    }
+}
+$sink disconnect
+$sink connect [[$leaf findITerm A] getNet]
+expect_failure "the stage count" {check_clock_stages clock_checks_test $clock_stages}
+puts "clock_checks_test: PASS: both checks fail on a broken tree"
