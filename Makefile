@@ -114,7 +114,7 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail_place.hash
 # clock tree
 cts: $(BUILD)/cts.odb
 
-$(STAMPS)/cts.hash: flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
+$(STAMPS)/cts.hash: flow/cts.tcl flow/clock_balance.tcl flow/clock_checks.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash
@@ -132,7 +132,7 @@ $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.hash
 # clock balance on the routed layout
 balance: $(BUILD)/balanced.odb
 
-$(STAMPS)/balance.hash: flow/balance.tcl flow/clock_balance.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/routed.odb FORCE
+$(STAMPS)/balance.hash: flow/balance.tcl flow/clock_balance.tcl flow/clock_checks.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/routed.odb FORCE
 	$(stamp)
 
 $(BUILD)/balanced.odb $(BUILD)/balanced.def &: $(STAMPS)/balance.hash
@@ -251,6 +251,12 @@ route_picture: runs/routed.png
 runs/routed.png: flow/route_picture.tcl $(LAYOUT_DEF) $(REGFILE_LEF)
 	$(call run_stage,route_picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DEF) openroad -exit flow/route_picture.tcl)
 
+# the clock tree checks, shown to fail on a broken copy of the built tree
+.PHONY: clock_checks_test
+clock_checks_test: $(BUILD)/cts.odb tests/flow/clock_checks_fail.tcl flow/clock_checks.tcl
+	$(call run_stage,clock_checks_test,LAYOUT_ODB=$(BUILD)/cts.odb $(PNR_CMD) tests/flow/clock_checks_fail.tcl)
+	@grep "clock_checks_test:" $(LOGS)/clock_checks_test.log
+
 # layout checks
 # one timer session a corner, side by side
 report_clock: $(LAYOUT_DEF) $(REGFILE_LEF)
@@ -263,6 +269,14 @@ report_clock: $(LAYOUT_DEF) $(REGFILE_LEF)
 	for job in $$jobs; do wait $$job || status=1; done; \
 	grep -h "report_clock:" $(BUILD)/reports/clock_ss.log $(BUILD)/reports/clock_tt.log $(BUILD)/reports/clock_ff.log; \
 	exit $$status
+
+# power of the final layout by part
+# It reads a sign-off run that held the power check and the clock report's
+# listing of the clock network at TT, so run report_clock first.
+POWER_RUN ?= build/signoff/pisces_rsb
+.PHONY: power_parts
+power_parts:
+	python3 scripts/power_by_part.py --run $(POWER_RUN) --clock-list $(BUILD)/final.clock_power_tt.rpt
 
 report_utilization: $(LAYOUT_DEF) $(REGFILE_LEF)
 	python3 scripts/report_utilization.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(LEF_FILES))
