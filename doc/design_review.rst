@@ -218,3 +218,82 @@ write-data cycle, the port slack of the ingress and the output, the hold buffers
 of the memories, the latency budget and the static IR drop fed from the M9 pins were
 recomputed in the same way and fit. The centre's local density is close to its limit and
 is checked at the first placement.
+
+Release 1.1 power plan
+----------------------
+
+The memory clocks of release 1.1 are gated by access and the registers' clock gating is
+restructured for power (see the specification, sections "Memory clocks" and "Clock
+tree"). Findings P1 to P5 were raised against that change before it was built. A medium
+severity here means that a clock target, a timing limit or a rule of the test plan
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1. A memory clock gate would drive the memory's clock pin directly
+     - Any memory clock edge at SS. Behind a gate in the wrapper no memory pin is on the
+       ``clk`` net, so no memory gets its leaf buffer, and an ICGx1 drives the 25 fF pin
+       alone: about 146 ps with 294 ps of slew, against 36 ps and 33 ps for the buffer.
+       Insertion, skew and the memory view's 227 ps slew limit all fail.
+     - high
+     - Each memory keeps its own BUFx12f leaf buffer between its gate and its clock
+       pins. The gate is placed beside the buffer and takes a branch buffer's place in
+       the tree, and the clock tree script finds the memories through their gates and
+       keeps those gates out of the register clusters.
+     - the clock report's insertion, skew and slew at SS, TT and FF, which include the
+       memory clock pins, and the sign-off's electrical and slack checks
+   * - P2. The tree has no spare stage for gating higher up
+     - A gate put above a lane's buffers, or a buffer tree below one gate. The tree has
+       eight stages of 25 to 40 ps and little insertion margin, and an ICGx1 matches a
+       buffer only near 3 fF. At a branch's 11 to 20 fF it takes 73 to 119 ps, and
+       driving one buffer instead adds a ninth stage of about 34 ps.
+     - medium
+     - A gate replaces a branch buffer and drives one leaf buffer beside it, so every
+       path keeps eight stages. The flow counts the stages from ``clk`` to every sink
+       after the tree is built and on the routed layout, and stops on any other depth.
+     - the stage count in the clock tree and balance stages of every attempt, and the
+       clock check test (``make clock_checks_test``), in which a register moved one
+       stage up fails the count
+   * - P3. The leakage targets came from other reports than the one named to measure
+       them
+     - Release 1.0 itself. Summed from the power check's per-instance file, its logic
+       cells leak 79.3 uW and its clock network 54.2 uW, so the unchanged layout would
+       fail targets of 75.7 uW and 52.7 uW, which come from the Vt recovery report and
+       the clock report.
+     - medium
+     - Leakage is measured before and after by the reports that gave release 1.0's
+       figures, and the power check's sums of both releases stand beside them. The
+       summing script takes the clock network's cells from the clock report's list.
+     - the release record's table by part (``scripts/power_by_part.py``)
+   * - P4. Separate gates on a staging memory's two ports would hide a same-address
+       collision
+     - A staging write and a tail read of one slot in the same cycle, which the memory
+       rules out. With a gate on each port, the memory model can take the two edges one
+       after the other and return the old word, so the bench would pass a design that
+       breaks the memory's rule.
+     - low
+     - Both ports of each staging memory take their clock from one gate, enabled by the
+       write or the read.
+     - planted fault ``p4_stage_collision``, in which every tail read also writes the
+       staging slot, so that a symbol's first tail read meets a write of the same word.
+       The bench catches it in all 12 runs. A trial copy with a gate on each port failed
+       the same 12 runs, because both simulators give a wrong value, not the old word,
+       for a read and a write in one cycle, so the bench does not show the difference
+       between one gate and two
+   * - P5. The memory wrappers have no test enable to give their gate
+     - Connecting the new gate's test enable. Without a ``scan_en`` port the wrapper
+       would tie the test enable low or leave it open, and scan shift would not clock
+       the memories.
+     - low
+     - Each wrapper has a ``scan_en`` port, driven by the ``scan_en`` that its parent
+       already carries.
+     - the clock tree script's test enable check, which covers the memory gates and
+       fails in the clock check test on a memory gate moved off ``scan_en``, and the
+       scan flush

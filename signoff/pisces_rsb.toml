@@ -200,3 +200,8 @@ fails = "bench"
 name = "r16_drop_continues"
 patch = "tests/cases/r16_drop_continues.patch"
 fails = "bench"
+
+[[fault]]
+name = "p4_stage_collision"
+patch = "tests/cases/p4_stage_collision.patch"
+fails = "bench"
