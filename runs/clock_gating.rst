@@ -12,7 +12,8 @@ The memory wrappers now gate each memory's clock by its access (see the specific
 section "Memory clocks"), and the clock tree script gives each register cluster of a
 clock gate a copy of the gate at the branch stage and a leaf buffer below it (section
 "Clock tree"). Only the tree down to the gate copies toggles in every cycle. The layout
-of attempt 5 is the release 1.1 candidate.
+of attempt 5, route_20, is the release 1.1 candidate. The attempts are also rows of the
+runs table (gate_1 to gate_6, with route_20 for attempt 5).
 
 Attempts
 --------

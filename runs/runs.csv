@@ -33,3 +33,9 @@ tree_12,,cts,11.29,,5.07,,,56608,,,clock report at the tree stage SS insertion/s
 tree_13,,cts,12.19,,5.12,,,56608,,,clock report at the tree stage SS insertion/skew 363.0/32.7 ps; 2611 hold buffers; clock network TT leakage 33.7 uW; global route overflowed one edge; stopped; run from the working tree
 tree_14,864be06,cts,10.76,,5.08,,,56608,,,clock report at the tree stage SS insertion/skew 348.1/32.1 ps; 2616 hold buffers; clock network TT leakage 32.8 uW
 route_19,e9bfb4f,route,16.2,0.0,7.3,0,0,56608,65.7,80087,M5 straps every 5.4 um after route_18 failed IR drop (3.79% on VDD); clock report SS insertion 334.7 ps skew 32.0 ps; ECO (1905 cells) ends at setup 11.9 ps and hold 9.8 ps; Vt recovery keeps 30 ps on swapped cells: RVT 76.8% and TT logic leakage 81.1 to 75.7 uW
+gate_1,,cts,,,,,,56608,,,memory gates on their own leaf buffers and gate copies of at most 12 registers within 30 um on BUFx4f leaves; sectors of 8 unbounded; arrivals 329.4 to 403.3 ps after balance at placement; stopped at the tree stage; run from the working tree
+gate_2,,route,12.8,0.0,28.4,0,0,56608,,,gate copies of at most 16 within 40 um on BUFx6f; sectors of 16 unbounded; clock report SS insertion/skew 354.4/42.3 ps (missed); clock network 8.3 mW and memories 3.0 mW at TT; run from the working tree
+gate_3,,cts,,,,,,56608,,,clusters of 24 within 50 um on BUFx8 and memory sectors of 4; one sector 193 um across; arrivals 312.9 to 387.7 ps at placement; stopped at the tree stage; run from the working tree
+gate_4,,cts,,,,,,56608,,,as gate_3 with sectors bounded to 50 um; arrivals 315.7 to 343.5 ps at placement, median 8 ps later than gate_2; stopped at placement; run from the working tree
+route_20,61ecad8,route,26.3,0.0,30.6,0,0,56608,64.5,79679,gate_5: gate copies of at most 16 within 40 um on BUFx6f with sectors of 12 within 50 um and memory sectors of 4; clock report SS insertion 340.2 ps skew 30.0 ps; clock network 8.7 mW and memories 3.0 mW at TT; TT logic leakage 58.7 to 52.1 uW after Vt recovery
+gate_6,,route,10.2,0.0,28.3,0,0,56608,,,clusters of 24 within 50 um on BUFx12f with the bounded sectors of route_20; clock report SS insertion/skew 355.3/41.1 ps (missed); clock network 7.5 mW at TT; run from the working tree
