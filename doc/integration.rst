@@ -38,7 +38,7 @@ Pins
 The pins are placed by edge as below. Positions are pin centres, measured along the north
 and south edges from the die's west edge and along the west edge from its south edge.
 
-.. list-table:: Signal pins (route_19, abstract)
+.. list-table:: Signal pins (route_20, abstract)
    :header-rows: 1
 
    * - Edge and layer
@@ -46,37 +46,45 @@ and south edges from the die's west edge and along the west edge from its south 
      - Position (um)
    * - north, M5
      - ``ing_valid[3:0]``, ``ing_sync[3:0]``
-     - 188.076 to 188.748
+     - 188.076 to 194.124
    * - north, M5
      - ``ing_data[127:0]``
-     - 253.740 to 309.228
+     - 244.332 to 305.004
    * - south, M5
      - ``fft_data[127:0]``
-     - 188.076 to 230.124
+     - 188.076 to 225.708
    * - south, M5
      - ``fft_valid``, ``fft_ready``, ``fft_first``, ``fft_last``, ``fft_symbol[4:0]``
-     - 195.276 to 196.044
+     - 196.044 to 196.908
    * - south, M5
      - ``fft_stream[1:0]``
-     - 230.220 to 230.412
+     - 225.900 to 225.996
    * - west, M4
      - ``clk``
      - 112.188
    * - west, M4
      - ``rst_n``, ``presetn``, ``pclk``
-     - 105.804, 102.636, 100.812
+     - 80.172, 76.140, 82.284
    * - west, M4
      - all ``apb_`` ports
-     - 89.484 to 122.316
+     - 76.044 to 122.316
    * - west, M4
      - ``scan_en``
-     - 93.420
+     - 90.636
    * - west, M4
      - ``scan_out[11:0]``
-     - 71.148 to 73.260
+     - 71.820 to 73.932
    * - west, M4
      - ``scan_in[11:0]``
      - 0.780 to 122.124
+
+The pin placer orders the pins within their edge region by the cells they connect to, so
+the positions follow the netlist. Release 1.1 moved them from those of release 1.0
+(route_19): ``rst_n``, ``presetn`` and ``pclk`` by 20 to 26 um, the lower end of the APB
+group by 13 um, ``ing_data`` by up to 9.4 um, and ``fft_data`` and the ingress and
+emission control pins by up to 5.4 um. ``clk``, the
+edges, the layers and the supply pins did not move. Place each release from its own
+abstract.
 
 The north edge has 136 pins, the south edge 139 and the west edge 111. Every signal pin
 is 0.024 um by 0.084 um and touches the die edge. Neighbouring pins stand at least
@@ -116,10 +124,15 @@ Insertion is the latest rising arrival at a register or memory clock pin, counte
 the clock port, and skew is the spread of those arrivals. Both come from the late
 analysis without the OCV derate, with each port driven by the ``BUFx4_ASAP7_75t_R`` that
 the block's constraints assume. The early to late spread runs from the earliest arrival
-of the early analysis to the latest of the late one. ``clk`` has 17,561 such pins and
-``pclk`` 138.
+of the early analysis to the latest of the late one. In route_20, ``clk`` has 17,561
+such pins and ``pclk`` 138.
 
-.. list-table:: Clock insertion and skew (route_19, clock report, scripts/report_clock.tcl)
+route_20 is the layout in which each memory's clock is gated by its access, and each
+register cluster of a clock gate has its own copy of the gate with a leaf buffer below
+it, as the specification describes (Pisces-RSB specification, sections "Memory clocks"
+and "Clock tree").
+
+.. list-table:: Clock insertion and skew (route_20, clock report, scripts/report_clock.tcl)
    :header-rows: 1
 
    * - Clock
@@ -129,37 +142,37 @@ of the early analysis to the latest of the late one. ``clk`` has 17,561 such pin
      - Early to late spread (ps)
    * - ``clk``
      - SS
-     - 334.7
-     - 32.0
-     - 48.9
+     - 340.2
+     - 30.0
+     - 48.6
    * - ``clk``
      - TT
-     - 273.9
-     - 34.6
-     - 47.0
+     - 279.3
+     - 34.8
+     - 48.2
    * - ``clk``
      - FF
-     - 243.0
-     - 39.6
-     - 49.1
+     - 248.5
+     - 39.5
+     - 50.1
    * - ``pclk``
      - SS
-     - 138.6
-     - 3.0
-     - 11.5
+     - 167.8
+     - 2.1
+     - 12.9
    * - ``pclk``
      - TT
-     - 99.1
-     - 1.6
-     - 8.1
+     - 124.3
+     - 2.1
+     - 9.7
    * - ``pclk``
      - FF
-     - 78.0
-     - 1.9
-     - 6.5
+     - 100.4
+     - 2.4
+     - 7.8
 
 The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew,
-and route_19 meets both. It sets none at TT or FF.
+and route_20 meets both. It sets none at TT or FF.
 
 The Liberty views give each clock pin's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, indexed by the transition at the pin. They count from an ideal
@@ -168,7 +181,7 @@ the report. The table gives them for a rising edge with a 20 ps transition, besi
 mean arrival at the block's registers that the functional SDC view states in its header.
 That mean carries the constraints' driver and OCV derate.
 
-.. list-table:: Clock pin insertion (route_19, Liberty views and functional SDC view)
+.. list-table:: Clock pin insertion (route_20, Liberty views and functional SDC view)
    :header-rows: 1
 
    * - Clock
@@ -178,42 +191,41 @@ That mean carries the constraints' driver and OCV derate.
      - Register mean, SDC header (ps)
    * - ``clk``
      - SS
-     - 278.3
-     - 321.5
-     - 305.1
+     - 288.3
+     - 331.0
+     - 309.8
    * - ``clk``
      - TT
-     - 221.6
-     - 263.6
-     - 243.8
+     - 229.3
+     - 273.8
+     - 248.0
    * - ``clk``
      - FF
-     - 189.1
-     - 233.8
-     - 211.5
+     - 197.2
+     - 244.3
+     - 215.8
    * - ``pclk``
      - SS
-     - 100.3
-     - 110.9
-     - 130.1
+     - 149.3
+     - 162.3
+     - 162.0
    * - ``pclk``
      - TT
-     - 75.5
-     - 83.0
-     - 93.4
+     - 112.9
+     - 122.5
+     - 120.4
    * - ``pclk``
      - FF
-     - 61.5
-     - 67.6
-     - 73.4
+     - 91.8
+     - 99.4
+     - 97.2
 
 Balance your clock tree to the Liberty figures at the transition that your tree delivers
 at each pin, the maximum for late and the minimum for early arrivals, as you would for
 any sink with that much insertion. The port budgets below count from the mean arrival at
 the block's registers, so the registers of the front end and the FFT engine must see
-their clock at about that time. The ``pclk`` pin presents 11.2 fF at SS in the Liberty
-view, most of it the wire to the block's first ``pclk`` buffer, against 2.8 fF at the
-``clk`` pin.
+their clock at about that time. In the Liberty view at SS, the ``clk`` pin presents
+2.8 fF and the ``pclk`` pin 2.5 fF.
 
 Resets
 ------
@@ -288,7 +300,7 @@ The view check times the ports once with the SS and FF Liberty models in a top l
 once flat with the netlist and the parasitics of the same corner. The table gives the
 worst slack of each interface.
 
-.. list-table:: Port slack, flat and with the Liberty model (route_19, view check, scripts/check_views.py)
+.. list-table:: Port slack, flat and with the Liberty model (route_20, view check, scripts/check_views.py)
    :header-rows: 1
 
    * - Interface
@@ -297,39 +309,41 @@ worst slack of each interface.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - ingress
-     - 170.1
-     - 170.4
-     - 19.1
-     - 19.2
+     - 167.1
+     - 167.5
+     - 29.1
+     - 29.1
    * - emission
-     - 132.1
-     - 132.3
-     - 53.9
-     - 53.9
+     - 160.8
+     - 162.3
+     - 57.2
+     - 57.2
    * - ``fft_ready``
-     - 36.4
-     - 37.1
-     - 24.6
-     - 24.2
+     - 27.8
+     - 28.1
+     - 29.6
+     - 30.0
    * - APB
-     - 5,016.7
-     - 5,015.9
-     - 20.3
-     - 19.1
+     - 5,007.8
+     - 5,007.6
+     - 9.7
+     - 9.8
 
 The model agrees with the flat timing within 1.5 ps at every port slack that the check
-compares, with one exception. At SS the model gives ``fft_ready`` 67.0 ps of hold where
-the flat timing gives 75.7 ps, which is 8.7 ps apart against the check's limit of 5 ps,
-so the check fails on that item. The model is the more pessimistic of the two, so a chip
-timed with it sees less hold margin than the block has. The view check of the release run
-gave the same figures.
+compares, and the check passes all 21 of its items. At SS the model gives ``fft_ready``
+78.7 ps of hold and the flat timing 78.6 ps, which agree within 0.1 ps against the
+check's limit of 5 ps.
 
-``make model_hold_probe`` finds where the gap lies. It times the same netlist, parasitics
-and constraints with both pins driven without slew and compares the worst hold constraint
-of each input edge with the first entry of the model's table (route_19, on views
-identical to the committed ones):
+This item failed on route_19. There the model gave a rising ``fft_ready`` 14.3 ps more
+hold constraint than the timer at SS, so the model's hold slack of 67.0 ps at SS lay
+8.7 ps below the flat timing's 75.7 ps.
 
-.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer
+``make model_hold_probe`` compares the model with the timer at each input edge. It times
+the same netlist, parasitics and constraints with both pins driven without slew and
+compares the worst hold constraint of each input edge with the first entry of the
+model's table.
+
+.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_20, model hold probe, scripts/model_hold_probe.py)
    :header-rows: 1
 
    * - Corner
@@ -338,28 +352,32 @@ identical to the committed ones):
      - Falling input, model (ps)
      - Falling input, timer (ps)
    * - SS
-     - 218.61
-     - 204.28
-     - 207.73
-     - 207.73
+     - 198.04
+     - 197.40
+     - 188.66
+     - 181.70
    * - TT
-     - 186.30
-     - 176.30
-     - 179.23
-     - 179.28
+     - 173.35
+     - 173.00
+     - 167.99
+     - 165.12
    * - FF
-     - 168.24
-     - 161.03
-     - 167.36
-     - 167.38
+     - 159.96
+     - 159.91
+     - 160.42
+     - 160.48
 
-The timing model writer gives the rising input 14.3 ps (SS), 10.0 ps (TT) and 7.2 ps (FF)
-more than the timer, and the falling input the timer's figure. Both edges of
-``ing_valid[0]`` agree with the timer within 0.12 ps at SS. At SS the rising edge is
-therefore the model's worst, 11 ps above the falling one, where the flat timing's worst is
-the falling edge; at FF the falling edge stays within 1 ps of the rising one and the two
-timings agree. The cause inside the writer was not found. A chip that times ``fft_ready``
-with the model keeps up to 14.3 ps of hold margin that it does not see.
+On route_20 the model's hold constraint for a rising ``fft_ready`` agrees with the
+timer's within 0.64 ps at every corner, and the view check passes on this item. The
+falling input reads 6.96 ps more in the model than in the timer at SS and 2.87 ps more
+at TT, and the two agree within 0.06 ps at FF. In both the model and the timer the rising
+input has the larger constraint at SS and TT, so the falling input's difference does not
+reach the worst hold slack that the check compares.
+
+The cause inside the timing model writer was not found. The writer can therefore still
+give an input edge as much as 14.3 ps more hold constraint than the timer on another
+layout. A chip that times ``fft_ready`` with the model may then see up to that much less
+hold margin than the block has.
 
 Every port except ``fft_ready`` has a register of its own inside the block.
 ``fft_ready`` drives the output FIFO's read pointer and the load enables of the output
@@ -462,40 +480,54 @@ alternate every 5 um.
 The kit's memory models give leakage and power at the typical corner only, so every
 figure that includes the memories is an estimate.
 
-.. list-table:: Leakage at TT after the Vt recovery (route_19, Vt recovery stage)
+.. list-table:: Leakage at TT after the Vt recovery (route_20, Vt recovery stage)
    :header-rows: 1
 
    * - Group
      - Leakage (uW)
    * - sequential cells
-     - 8.7
+     - 9.3
    * - combinational cells
-     - 14.4
+     - 13.7
    * - clock network
-     - 52.7
+     - 29.1
    * - logic cells in all
-     - 75.7
+     - 52.1
    * - memories (estimate)
      - 2,449.1
    * - block (estimate)
-     - 2,524.8
+     - 2,501.2
 
-The clock report of route_19 gives the same 52.7 uW at TT for the 5,935 cells of the
+The clock report of route_20 gives the same 29.1 uW at TT for the 3,349 cells of the
 clock network.
 
-The sign-off computes the power at TT from the activity of the bench's workload run at
-1.35 GHz, without glitches. The memories' power is only what their typical Liberty views
-and the sign-off configuration's full-load figures state, so it is an estimate.
+The sign-off's power check computes the power at TT from the activity of the bench's
+workload run at 1.35 GHz, without glitches. For route_20 the check was run alone on the
+layout's build. The memories' power is only what their typical Liberty views and the
+sign-off configuration's full-load figures state, so every figure that includes it is an
+estimate. The parts are summed from the power of each instance, and the clock network is
+every cell that the clock report lists.
 
-.. list-table:: Power on the workload at TT (route_19, release run at commit 5f627c3)
+.. list-table:: Power on the workload at TT (route_20, power check on its build, scripts/power_by_part.py)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - block (estimate)
-     - 174.7
+     - 85.6
    * - memories (estimate)
-     - 147.5, or 84% of the block
+     - 71.5, or 84% of the block
+   * - clock network, 3,349 cells
+     - 8.7
+   * - registers and latches
+     - 3.8
+   * - other logic
+     - 1.6
+
+Of the memories' 71.5 mW, their views give 3.0 mW on the workload. The other 68.5 mW
+are the full-load figures of the sign-off configuration, 4.0 mW for each sample bank and
+1.5 mW for each of the other three memories, and the check adds them whatever the
+workload does.
 
 The specification limits the block's static IR drop to 3% of the supply on each rail,
 counted from the M9 pins. The sign-off holds every M9 pin at the ideal supply, so the
