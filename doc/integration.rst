@@ -10,13 +10,15 @@ short wires. What the block does at its ports and registers is given in the inte
 document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
-The figures in these notes belong to route_19, the final layout, built by
-``make final gds views`` at commit e9bfb4f. Release 1.0 is commit 5f627c3: a clean
-checkout of it rebuilt the same layout, down to a GDS identical byte for byte, and ran
-the project's own checks and the whole sign-off with the release bars
-(``make signoff SIGNOFF_FLAGS=--release``, the release run), which ended in
-``SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels``. The sign-off also found the views in the repository equal to those
-of the rebuilt layout. Each table names its run and the report that gave its figures.
+The figures in these notes belong to route_20, the layout of release 1.1, built by
+``make final gds views`` from the flow of commit 61ecad8. A clean checkout of commit
+84a2832 rebuilt the same layout, down to a GDS identical byte for byte, and ran the
+project's own checks and the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``,
+the record run), which ended in ``SIGNOFF PASS pisces_rsb: 30 passed``. The sign-off
+also found the views in the repository equal to those of the rebuilt layout. Release 1.0
+(commit 5f627c3, layout route_19) differs in its pin positions, clock figures, leakage
+and power, and each table that changed says so where it matters. Each table names its
+run and the report that gave its figures.
 
 Two instances
 -------------
@@ -390,7 +392,7 @@ and the clock uncertainties of the constraints. The table gives the worst setup 
 slack of each mode and corner. Paths that end at an output port are reported apart, and
 they keep at least 49.2 ps of setup and 52.1 ps of hold in both modes.
 
-.. list-table:: Worst slack (route_19, release run at commit 5f627c3)
+.. list-table:: Worst slack (route_20, record run at commit 84a2832)
    :header-rows: 1
 
    * - Mode
@@ -399,37 +401,37 @@ they keep at least 49.2 ps of setup and 52.1 ps of hold in both modes.
      - Hold (ps)
    * - functional
      - SS
-     - 21.3
-     - 29.5
+     - 24.9
+     - 32.3
    * - functional
      - TT
-     - 127.1
-     - 18.7
+     - 123.8
+     - 18.1
    * - functional
      - FF
-     - 177.7
-     - 8.7
+     - 174.4
+     - 9.6
    * - scan shift
      - SS
-     - 207.2
-     - 29.5
+     - 222.5
+     - 32.3
    * - scan shift
      - TT
-     - 379.1
-     - 18.7
+     - 370.9
+     - 18.1
    * - scan shift
      - FF
-     - 473.4
-     - 8.7
+     - 457.1
+     - 9.6
 
 Because the port budgets count from the mean clock arrival at the port registers, the
 sign-off also measures the port register skew, which is the largest distance of any
-such register's clock arrival from that mean. ``clk`` has 307 port registers and
+such register's clock arrival from that mean. ``clk`` has 303 port registers and
 ``pclk`` 80. The limit is 5% of the clock period, which is 37.0 ps for ``clk`` in the
 functional mode and 500 ps for ``pclk`` and for both clocks in scan shift. The scan
 shift mode gives the same skews as the functional mode.
 
-.. list-table:: Port register skew, functional mode (route_19, release run at commit 5f627c3)
+.. list-table:: Port register skew, functional mode (route_20, record run at commit 84a2832)
    :header-rows: 1
 
    * - Clock
@@ -438,27 +440,27 @@ shift mode gives the same skews as the functional mode.
      - Limit (ps)
    * - ``clk``
      - SS
-     - 10.0
+     - 7.1
      - 37.0
    * - ``clk``
      - TT
-     - 14.1
+     - 10.6
      - 37.0
    * - ``clk``
      - FF
-     - 17.1
+     - 15.0
      - 37.0
    * - ``pclk``
      - SS
-     - 0.9
+     - 0.4
      - 500
    * - ``pclk``
      - TT
-     - 0.9
+     - 0.8
      - 500
    * - ``pclk``
      - FF
-     - 0.9
+     - 0.8
      - 500
 
 Interrupt
@@ -474,7 +476,7 @@ Power
 
 The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and ``VSS``
 48, each 1.6 um wide, running north to south from 2.151 um to 120.969 um above the die's
-south edge (route_19, abstract). Straps of one net stand 10 um apart, and the two nets
+south edge (route_20 and route_19, abstract). Straps of one net stand 10 um apart, and the two nets
 alternate every 5 um.
 
 The kit's memory models give leakage and power at the typical corner only, so every
@@ -535,7 +537,7 @@ drop of the chip grid up to those pins adds to the block's own. If your chip hol
 static drop from its supply to the block's cells within the same 3%, the chip grid may
 take only what the block leaves.
 
-.. list-table:: Static IR drop at TT (route_19, release run at commit 5f627c3)
+.. list-table:: Static IR drop at TT (route_20, record run at commit 84a2832)
    :header-rows: 1
 
    * - Rail
@@ -544,21 +546,22 @@ take only what the block leaves.
      - Worst cell and position (um)
      - Left to the chip grid within 3% (mV)
    * - ``VDD``
-     - 2.17
-     - 15.2
-     - ``clock_branch_559`` at (274.428, 119.61)
-     - 5.8
+     - 1.18
+     - 8.3
+     - ``clock_sector_113`` at (269.19, 117.99)
+     - 12.7
    * - ``VSS``
-     - 1.57
-     - 11.0
-     - ``clock_branch_129`` at (188.514, 17.28)
-     - 10.0
+     - 0.82
+     - 5.8
+     - ``clock_sector_51`` at (208.602, 79.38)
+     - 15.2
 
 Every figure in this table is an estimate, because it rests on the memories' power.
-The worst drop on ``VDD`` lies in the row band above the centre, where the clock tree's
-branch buffers and clock gate copies sit among the ingress logic. M5 straps cross the
-row rails every 5.4 um over the whole core. route_18, with M5 straps every 10.8 um,
-failed the sign-off with 3.79% on ``VDD`` in the same band.
+The worst drop on ``VDD`` lies in the row band above the centre, at a sector buffer of
+the clock tree among the ingress logic. M5 straps cross the row rails every 5.4 um over
+the whole core. Release 1.0 (route_19) dropped 2.17% on ``VDD`` and 1.57% on ``VSS``,
+where branch buffers that toggled in every cycle stood. route_18, with M5 straps every
+10.8 um, failed the sign-off with 3.79% on ``VDD`` in the same band.
 
 Scan
 ----
@@ -567,7 +570,7 @@ The block has 12 scan chains with ``scan_en``, ``scan_in[11:0]`` and ``scan_out[
 Hold ``scan_en`` low in functional mode, where it is the shift enable and the test enable
 of every clock gate. The chains are stitched after placement, and they hold 17,680 flops.
 
-.. list-table:: Scan chains (route_19, scan flush of the release run at commit 5f627c3, scripts/scan_flush.sh)
+.. list-table:: Scan chains (route_20, scan flush of the record run at commit 84a2832, scripts/scan_flush.sh)
    :header-rows: 1
 
    * - Chains
@@ -581,14 +584,14 @@ of every clock gate. The chains are stitched after placement, and they hold 17,6
      - inverted
 
 Chain 0 is the only chain that passes through the ``pclk`` domain, and it has a lockup
-latch at each crossing. ``scan_lockup_0_302`` is clocked from ``clk`` and passes the
-chain into the APB registers, and ``scan_lockup_0_440`` is clocked from ``pclk`` and
-passes it back (route_19, netlist). You can therefore shift all 12 chains at once with
+latch at each crossing. ``scan_lockup_0_210`` is clocked from ``clk`` and passes the
+chain into the APB registers, and ``scan_lockup_0_348`` is clocked from ``pclk`` and
+passes it back (route_20, netlist). You can therefore shift all 12 chains at once with
 both clocks driven from the tester clock.
 
 The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
 It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
-flush of route_19 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
+flush of route_20 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
 
 Coefficient memory abstract
 ---------------------------
