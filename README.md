@@ -10,7 +10,7 @@ leaves first. The core clock runs at 1.35 GHz and the APB clock at 100 MHz.
 The block has four emission lanes, so a 4,096-point symbol leaves in 1,024
 cycles.
 
-![Floorplan of route_19](runs/floorplan.png)
+![Floorplan of route_20](runs/floorplan.png)
 
 The strip is 4:1: ingress pins on the north edge, emission pins on the south
 edge, APB, clocks and scan on the west edge, and the banks (blue) in two
@@ -22,139 +22,157 @@ orange, with lines to their loads. `scripts/floorplan_picture.py` draws the
 picture from the final DEF (`make floorplan_picture`). The routed layout is in
 [runs/routed.png](runs/routed.png).
 
+## Releases
+
+| Release | Commit | Layout | What changed |
+|---|---|---|---|
+| 1.1 | 098c680 (release run under way) | route_20 | every memory clock gated by its access; each register cluster of a clock gate on a copy of the gate and a leaf buffer, which cut the clock network's power |
+| 1.0 | 5f627c3 | route_19 | first release |
+
+Release 1.1 changes the RTL only in the memory wrappers, which now gate
+their memory's clock (commit 65ed16b), and the flow only in the clock tree
+stage (commit 61ecad8). The record of the release, with the power by part
+before and after, the clock attempts and the timing of both releases, is
+[runs/release_1.1.rst](runs/release_1.1.rst).
+
+To rebuild release 1.0, check out its commit in a folder of its own, with an
+empty build folder, and run the flow or the whole target there:
+
+    git clone REPOSITORY rsb-1.0 && cd rsb-1.0 && git checkout 5f627c3
+    make final gds views                 # route_19, GDS and views
+    make signoff SIGNOFF_FLAGS=--release # or: rebuild and sign off
+
+The flow is deterministic at its pinned thread counts: a rebuild of 1.0 on
+2026-12-21 (from commit 2779e14, whose flow is 5f627c3's) gave route_19's GDS
+byte for byte (SHA-256 f2e8c323...) and its clock report unchanged.
+
 ## Targets and results
 
-The RTL is frozen as it stands at commit 1744e69, and the outline with it.
-The core is 476.496 x 118.800 um (56,607.7 um2) and the die 480.816 x
-123.120 um (59,198.1 um2), a 4:1 strip sized for 62% utilization from the
-placed cells, taps and memories. The specification's floorplan section gives
-the derivation. The planned size is 61,300 cells, the first synthesis at four
-lanes, with a ceiling of 123,000.
+The RTL was frozen at commit 1744e69, and the outline with it, and release
+1.1 changed only the memory wrappers. The core is 476.496 x 118.800 um
+(56,607.7 um2) and the die 480.816 x 123.120 um (59,198.1 um2), a 4:1 strip
+sized for 62% utilization from the placed cells, taps and memories. The
+specification's floorplan section gives the derivation. The planned size is
+61,300 cells, the first synthesis at four lanes, with a ceiling of 123,000.
 
-Figures come from the final layout route_19 as `make signoff
-SIGNOFF_FLAGS=--release` built and checked it from a clean checkout of the
-release commit 5f627c3 (the release run), unless the last column says
-otherwise. Power, the memories' leakage and IR drop rest on the abstract
-memory models and are estimates.
+Figures come from the final layout route_20 as `make signoff
+SIGNOFF_FLAGS=--record` built and checked it from a clean checkout of commit
+84a2832 (the record run), unless the last column says otherwise. The release
+run of 098c680 with the release bars is under way. Release 1.0's figures (route_19) stand beside them. Power, the
+memories' leakage and IR drop rest on the abstract memory models and are
+estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +21.3 ps at SS and hold WNS +8.7 ps at FF in the functional mode; scan shift +207.2 ps and +8.7 ps; flow +12.0 ps and +9.8 ps | release sign-off, slack, both modes at SS, TT and FF |
-| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | release sign-off, bench and goals |
-| bench_latency_cycles | at most 28 | 23 | release sign-off, bench and goals |
-| synthesized cells | planned 61,300, at most 123,000 | 61,215 | release sign-off, size |
-| die area | at most 59,200 um2 | 59,198.1 um2 (480.816 x 123.120 um) | release sign-off, goals |
-| utilization (cells, taps and memories over the core) | 62% at freeze | 62.0% placed, 65.7% after routing | floorplan check, utilization report |
-| clk insertion at SS, no derate | 350 ps | 334.7 ps (TT 273.9 ps, FF 243.0 ps) | clock report, route_19 |
-| clk skew at SS, no derate | 40 ps | 32.0 ps (TT 34.6 ps, FF 39.6 ps) | clock report, route_19 |
-| clock slew | 60 ps at TT | 36.3 ps | release sign-off, clocks |
-| router DRC markers | 0 | 0 | route and ECO stages, release sign-off routing |
-| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 318 of 637 windows of route_19 over 9 draws | release sign-off drc and draws with seeds 1 to 8 |
-| static IR drop per rail (estimate) | 3% | VDD 2.17%, VSS 1.57% | release sign-off, ir |
-| power on the workload at TT (estimate) | | 174.7 mW, of which 147.5 mW in the memories | release sign-off, power |
-| TT leakage of the logic cells, before and after Vt recovery | | 81.1 uW and 75.7 uW, of which 52.7 uW in the clock network (route_17: 129.4 uW, 107.9 uW in its tree) | Vt recovery stage, route_19 |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 1.7%, LVT 21.5%, RVT 76.8% | Vt mix report, route_19 |
-| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | release sign-off, coverage |
-| mutants | 85% (all), 70% (control) | 90% and 95% | release sign-off, mutants |
-| planted faults of the design review | each caught | 9 of 9 | release sign-off, faults |
-| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | scan flush, route_19 |
-| hand-off views | each check passes | 20 of 21 items pass | view check, release run |
-| equivalence of the final netlist with the RTL | proved | proved by the sign-off and by the own run (two proofs) | release sign-off equiv, own equivalence run |
-
-## Release 1.0
-
-Release 1.0 is commit 5f627c3, with the layout route_19. A clean checkout of
-that commit, with an empty build folder, ran
-
-    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7
-
-which rebuilt route_19 from the RTL (its GDS equals the working build's byte
-for byte), ran the project's own checks and the whole sign-off with the
-release bars:
-
-**SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels**.
-
-The target itself failed, on the one listed item of the own view check. A
-clean checkout of fe9f1d5 had run the same target with `--record` first
-(SIGNOFF PASS, 30 passed; the record check writes and compares nothing), and
-5f627c3 took its figures into runs/signoff.csv, so every recorded figure is
-route_19's. The record of both runs, the timing before and after the Vt
-recovery and the DRC draws is [runs/release_1.0.rst](runs/release_1.0.rst).
-An earlier candidate, 52aa656, passed the release bars without a clean
-`make signoff` at its own commit and was replaced.
-
-Signed off at release: every check of the sign-off on route_19 with the
-release bars, among them slack in both modes (setup +21.3 ps at SS, hold
-+8.7 ps at FF), clocks, IR drop (VDD 2.17%, VSS 1.57%), DRC on the drawn
-windows, LVS, equivalence, bench, coverage, mutants, the nine planted faults,
-the goals, the rebuilt views and the record. The own checks pass but for the
-view item: scan flush, reset X check, equivalence, clock report (both targets
-met), utilization, Vt mix, floorplan and scan.
-
-Open at release: the view check's `fft_ready` hold item, whose cause lies in
-the timing model writer (so `make signoff` fails on it), and DRC beyond the
-318 windows of route_19 that 9 draws reached.
+| Target | Limit | 1.1 (route_20) | 1.0 (route_19) | Run of the 1.1 figure |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +24.9 ps at SS and hold WNS +9.6 ps at FF in the functional mode; scan shift +222.5 ps and +9.6 ps; flow +26.3 ps and +9.9 ps | +21.3 and +8.7 ps; scan shift +207.2 and +8.7 ps | record run, slack, both modes at SS, TT and FF |
+| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | 4,096 | record run, bench and goals |
+| bench_latency_cycles | at most 28 | 23 | 23 | record run, bench and goals |
+| synthesized cells | planned 61,300, at most 123,000 | 61,184 in the netlist (synth_cells), 61,118 without its buffers and ties (the size check's count) | 61,283 and 61,215 | record run, size |
+| die area | at most 59,200 um2 | 59,198.1 um2 (480.816 x 123.120 um) | the same | record run, goals |
+| utilization (cells, taps and memories over the core) | 62% at freeze | 62.1% placed, 64.5% after routing | 62.0% and 65.7% | floorplan check, utilization report |
+| clk insertion at SS, no derate | 350 ps | 340.2 ps (TT 279.3 ps, FF 248.5 ps) | 334.7 ps (TT 273.9, FF 243.0) | clock report |
+| clk skew at SS, no derate | 40 ps | 30.0 ps (TT 34.8 ps, FF 39.5 ps) | 32.0 ps (TT 34.6, FF 39.6) | clock report |
+| clock slew | 60 ps at TT | 31.7 ps | 36.3 ps | record run, clocks |
+| memories' power from their views, workload at TT (estimate) | at most 40 mW | 3.0 mW | 79.0 mW | power check summed by part |
+| clock network's power, workload at TT | at most 15 mW | 8.7 mW | 21.9 mW (21.3 mW in the plan's sum over fewer cells) | power check summed by part |
+| TT leakage of the logic cells, before and after Vt recovery | after at most 75.7 uW | 58.7 uW and 52.1 uW (power check's sum 56.3 uW) | 81.1 and 75.7 uW (79.3 uW) | Vt recovery stage |
+| TT leakage of the clock network | below 52.7 uW | 29.1 uW over 3,349 cells (power check's sum 31.3 uW) | 52.7 uW over 5,935 cells (54.2 uW) | clock report |
+| router DRC markers | 0 | 0 | 0 | route and ECO stages, record run, routing |
+| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 277 of 637 windows (5 draws so far) | 0 markers in 318 windows | record run, drc and draws with seeds 1 to 4 |
+| static IR drop per rail (estimate) | 3% | VDD 1.18%, VSS 0.82% | VDD 2.17%, VSS 1.57% | record run, ir |
+| power on the workload at TT (estimate) | | 85.6 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 174.7 mW, 147.5 mW in the memories | record run, power |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 0.9%, LVT 18.6%, RVT 80.5% | SLVT 1.7%, LVT 21.5%, RVT 76.8% | Vt mix report |
+| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | the same | record run, coverage |
+| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 95% | 90% and 95% | record run, mutants |
+| planted faults of the design review | each caught | 10 of 10 | 9 of 9 | record run, faults |
+| scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | the same | scan flush |
+| hand-off views | each check passes | 21 of 21 items pass | 20 of 21 | view check |
+| equivalence of the final netlist with the RTL | proved | proved by the sign-off and by the own run (two proofs) | the same | record run, equiv, own equivalence run |
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.1:
 
+- Every memory's clock is gated by its access inside its wrapper, through
+  `rsb_clock_gate` with its test enable on `scan_en`. Both ports of a staging
+  memory share one gate. The memories take 3.0 mW from their views on the
+  workload, against 79.0 mW in 1.0 (estimate).
+- Each register cluster of a clock gate (at most 16 registers within about
+  40 um) has a copy of the gate at the branch stage and a BUFx6f leaf buffer
+  below it, and each memory gate drives the memory's own leaf buffer. The
+  clock network takes 8.7 mW against 21.9 mW, and leaks 29.1 uW at TT against
+  52.7 uW (clock report). The six attempts are in
+  [runs/clock_gating.rst](runs/clock_gating.rst).
+- Both clock targets at SS hold: 340.2 ps of insertion and 30.0 ps of skew
+  (TT 279.3 and 34.8 ps, FF 248.5 and 39.5 ps). Every `clk` sink is eight
+  stages deep, which the flow checks after the tree stage and on the routed
+  layout, and every clock gate's test enable reaches `scan_en`; `make
+  clock_checks_test` shows both checks failing on a broken copy of the tree.
+- The logic cells leak 52.1 uW at TT after the Vt recovery, against 75.7 uW.
+- The view check passes all 21 items: on route_20 the timing model's
+  `fft_ready` hold at SS agrees with the flat timing within 0.1 ps (see the
+  open items for its cause).
+- The design review's findings P1 to P5 on the power plan each have a fix and
+  a covering run or test; P4's planted fault is caught by the bench, which
+  brings the planted faults to 10.
 - The corrected locked limits are in use: a ceiling of 123,000 synthesized
   cells (planned 61,300) and a die area of at most 59,200 um2, which the
   frozen outline meets (59,198.1 um2).
-- The clock tree is built from the registers up and balanced by Vt, and meets
-  both targets at SS: 334.7 ps of insertion and 32.0 ps of skew against 350 ps
-  and 40 ps (own report, route_19). The attempts and their figures are in
-  [runs/clock_tree.rst](runs/clock_tree.rst). The same tree halved the clock
-  network's TT leakage (52.7 uW against 107.9 uW) and the hold buffers at the
-  tree stage (2,550 against 4,617).
-- The static IR drop, which the first layout with the new tree (route_18)
-  missed with 3.79% on VDD, is 2.17% on route_19 with M5 straps every
-  5.4 um.
-- The Vt recovery runs on the final database with the leakage split into
-  clock network, other logic and memories, and it gave up no setup or hold in either mode at any corner.
-- Each high-severity finding of the design review is planted as a fault and
-  caught by the bench (9 of 9).
 - The hand-off views are built by `make views`, checked by `make
   check_views`, committed in [views/](views/) and compared by every sign-off
   run (`[[rebuilt]]`); the GDS, netlists and SPEF are listed in
   [views/MANIFEST.rst](views/MANIFEST.rst).
-- The integration notes give measured figures, each naming its run.
 - The own equivalence run proves the final netlist equal to the RTL in two
   steps, RTL to the synthesized netlist and that to the final netlist with
-  the clock gate copies allowed (`make equiv`, 2 to 3 minutes), and fails on
-  a netlist with one gate changed. CI and `make signoff` run it.
-- The whole sign-off with `--record` passed on route_19, so the record holds
-  the final layout's figures.
+  the clock gate copies allowed (`make equiv`), and fails on a netlist with
+  one gate changed. CI and `make signoff` run it.
 
 Open:
 
-- The view check misses one of 21 items: the Liberty model's `fft_ready` hold
-  slack at SS is 8.7 ps below the flat timing's on route_19 (67.0 against
-  75.7 ps), over the check's 5 ps tolerance, and `make signoff` fails on this
-  item. `make model_hold_probe` places the gap in the timing model writer: it
-  gives a rising `fft_ready` 14.3 ps more hold constraint at SS than the timer
-  finds on the same netlist and parasitics (10.0 ps at TT, 7.2 ps at FF),
-  while the falling edge, and both edges of `ing_valid[0]` at SS, agree within
-  0.12 ps. The model errs on the safe side; the integration notes give the
-  figures.
-- DRC ran on 318 of route_19's 637 windows in 9 draws (the release run's and
-  seeds 1 to 8), without a marker outside the stock rules. The draws fall
-  mostly on the centre and on the north and south row bands, and seldom over
-  the memory banks or the east ends of the row bands: the last draws added
-  8 to 13 windows each, so further seeds reach little more
+- DRC ran on 277 of route_20's 637 windows (the record run's draw and seeds 1
+  to 4, more seeds running), without a
+  marker outside the stock rules. Release 1.0's draws reached 318 windows.
+  The draws fall mostly on the centre and on the north and south row bands
   (`scripts/drc_windows.py --map`).
+- The timing model writer's `fft_ready` hold constraint: on route_19 it gave
+  a rising `fft_ready` 14.3 ps more hold constraint at SS than the timer on
+  the same netlist and parasitics, and the view item failed. On route_20 it
+  gives 0.6 ps more on the rising edge and 7.0 ps more on the falling edge
+  (`make model_hold_probe`), and the item passes. Its cause inside the writer
+  was not found, so another layout can fail the item again.
+- The pin placer orders pins by the netlist, so release 1.1 moved some west,
+  north and south pins from their 1.0 positions (up to 26 um for `rst_n`,
+  `presetn` and `pclk`). The integration notes give the new positions. The
+  flow does not yet hold the pins of an earlier release.
+- Of the sign-off's 30 drawn mutants, four survive on the 1.1 RTL
+  (survivors 1, 5, 6 and 10 of the record run). Survivor 10 holds the enable of a staging memory's clock gate
+  at 1: the memory's own enables still guard every write and read, so the
+  design behaves the same, and it is an equivalent mutant. Survivors 1, 5
+  and 6 need better tests, which wait for the next release because the bench
+  is locked for this one. Survivor 5 clocks one configuration entry's
+  registers on the falling edge; they are written long before they are read,
+  which is probably why no run notices, but this was not studied.
+- Gating whole lanes or streams higher in the tree, above the gate copies, was
+  not tried. The tree has no spare stage for it (design review P2), and the
+  power targets were met without it.
 
 Known weaknesses:
 
 - The clock report's skew is the spread of the late arrivals. The spread from
   the earliest early arrival to the latest late one, which the report prints
-  beside it, is about 50 ps at SS, because the early analysis gives each pin
-  up to 17 ps less from its smaller slews.
-- The clock gates are copied into 4,978 cells for 17,561 clock pins. The
-  sign-off's equivalence and structure checks accept them; the own
-  equivalence run proves the copies only against the synthesized netlist,
-  not against the RTL in one step.
+  beside it, is about 49 ps at SS, because the early analysis gives each pin
+  less delay from its smaller slews.
+- The 312 clock gates of the `clk` registers are copied into 1,453 cells,
+  beside the 20 memory gates. The sign-off's equivalence and structure checks accept
+  them; the own equivalence run proves the copies only against the
+  synthesized netlist, not against the RTL in one step.
+- The hold repair at the tree stage adds 3,442 cells, 892 more than in 1.0,
+  because a cluster of 16 spreads its registers wider than a gate copy of
+  four did.
+- The planted fault for P4 shows that the bench catches a staging read in
+  the cycle of its write. A trial copy with a gate on each staging port
+  failed the bench in the same way, since both simulators give a wrong value
+  for such a read, so the bench does not tell one gate from two.
 - The flow's own timing and the sign-off's differ by up to 13 ps on paths
   through cells that the Vt recovery swaps to RVT, so the recovery keeps 30 ps
   of slack on each swapped cell.
@@ -173,8 +191,10 @@ Known weaknesses:
   of the RTL as a don't-care, because the output FIFO (20 entries) is read with
   a 5-bit pointer.
 - Power, the memories' leakage and IR drop rest on the abstract memory models.
-  The coefficient memory is read from a copy of the kit's abstract with its M4
-  straps set back, which the memory's owner must confirm (integration notes).
+  The workload accesses each bank in well under one cycle in a hundred, so
+  the gated memories' figure depends on that traffic. The coefficient memory
+  is read from a copy of the kit's abstract with its M4 straps set back, which
+  the memory's owner must confirm (integration notes).
 
 ## Building and testing
 
@@ -200,6 +220,9 @@ Other targets:
 | `make check_views` | the check of the hand-off views against each other and the flat timing of the layout |
 | `make manifest` | the list of the uncommitted hand-off files with sizes and checksums (`views/MANIFEST.rst`) |
 | `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, equivalence, clock report, utilization, Vt mix, floorplan and scan, views), and the whole sign-off; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make report_clock` | the clock report at SS, TT and FF: insertion, skew, slew, the clock network's cells and leakage, and each memory gate's enable slack |
+| `make power_parts POWER_RUN=build/signoff/NAME` | the power of the final layout by part, from a sign-off run that held the power check (after `make report_clock`) |
+| `make clock_checks_test` | the stage count and test enable checks of the clock tree on a broken copy of the tree, where both must fail |
 | `make model_hold_probe` | the model's hold constraint of `fft_ready` against the timer's at SS, TT and FF (prints, judges nothing) |
 | `make floorplan_picture route_picture` | the pictures in `runs/` |
 | `make model` | the Murphi models of the buffer's ownership rules (outside CI) |
