@@ -173,8 +173,9 @@ specification's limits give for the drop analysis to the instances' sum.
      - 54.2 uW
      - 31.3 uW
 
-The plan's 21.3 mW for 1.0 summed 5,900 cells. The clock report lists 5,935 cells in
-1.0's clock network, and the script sums all of them, which gives 21.9 mW.
+The plan's 21.3 mW and 53.5 uW for 1.0's clock network summed about 5,900 cells. The
+clock report lists 5,935 cells in 1.0's clock network, and the script sums all of them,
+which gives 21.9 mW and 54.2 uW.
 
 Clock tree
 ----------
