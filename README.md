@@ -126,6 +126,10 @@ Closed in release 1.1:
   steps, RTL to the synthesized netlist and that to the final netlist with
   the clock gate copies allowed (`make equiv`), and fails on a netlist with
   one gate changed. CI and `make signoff` run it.
+- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 84a2832
+  rebuilt route_20 (GDS SHA-256 d46da44b..., equal to the working build's),
+  passed every own check, the view check included, and ended in SIGNOFF PASS
+  with 30 checks passed, so the record holds route_20's figures.
 
 Open:
 
