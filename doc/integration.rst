@@ -14,7 +14,10 @@ The figures in these notes belong to route_20, the layout of release 1.1, built 
 ``make final gds views`` from the flow of commit 61ecad8. A clean checkout of commit
 84a2832 rebuilt the same layout, down to a GDS identical byte for byte, and ran the
 project's own checks and the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``,
-the record run), which ended in ``SIGNOFF PASS pisces_rsb: 30 passed``. The sign-off
+the record run), which ended in ``SIGNOFF PASS pisces_rsb: 30 passed``. Release 1.1 is
+commit 098c680: a clean checkout of it rebuilt the same GDS and ran the same target with
+the release bars, which ended in ``SIGNOFF PASS pisces_rsb: 31 passed; not applicable:
+frozen, antenna, levels`` with every recorded figure equal to the record run's. The sign-off
 also found the views in the repository equal to those of the rebuilt layout. Release 1.0
 (commit 5f627c3, layout route_19) differs in its pin positions, clock figures, leakage
 and power, and each table that changed says so where it matters. Each table names its

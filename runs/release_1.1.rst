@@ -48,8 +48,52 @@ the final netlist against the synthesized one.
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` in a clean checkout of 098c680
-is under way.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` in the clean checkout of
+098c680 rebuilt route_20 (the same GDS), passed every own check (the same lines as the
+record run's above, the view check's ``21 passed, 0 failed`` included), and the whole
+sign-off with the release bars ended in::
+
+    SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    PASS  faults       10 of 10 items passed
+    PASS  record       20 of 20 items passed
+
+The record check compared all 20 recorded figures with the run's and found them equal.
+The target passed as a whole, so no item of release 1.1 is listed as failing.
 
 Power by part
 -------------
@@ -335,11 +379,32 @@ DRC over the die
 ----------------
 
 The sign-off's DRC deck runs on 128 of the die's 637 windows of 10 um, drawn anew for
-each ``--seed``. Besides the record run's draw, seeds 1 to 4 have run on the same GDS
-(``signoff run signoff/pisces_rsb.toml --only drc --seed N -j 4`` on the working build of
-route_20, whose GDS equals the record run's), and more seeds are running::
+each ``--seed``. Besides the release run's draw, seeds 1 to 10 ran on the same GDS
+(``signoff run signoff/pisces_rsb.toml --only drc --seed N -j 4 --out
+build/drc_seeds/a5_seed_N`` on the working build of route_20, whose GDS equals the
+release run's byte for byte), and each passed. ``scripts/drc_windows.py`` gives the
+union (run folders shortened to their path in the build)::
 
-    drc_windows: 277 of 637 windows checked in 5 draws, 0 judged markers
+    drc_windows: build/signoff/pisces_rsb (release run): pass, 0 judged markers, 128 windows, 128 new, 128 of 637 in all (20.1%)
+    drc_windows: build/drc_seeds/a5_seed_1: pass, 0 judged markers, 128 windows, 72 new, 200 of 637 in all (31.4%)
+    drc_windows: build/drc_seeds/a5_seed_2: pass, 0 judged markers, 128 windows, 34 new, 234 of 637 in all (36.7%)
+    drc_windows: build/drc_seeds/a5_seed_3: pass, 0 judged markers, 128 windows, 25 new, 259 of 637 in all (40.7%)
+    drc_windows: build/drc_seeds/a5_seed_4: pass, 0 judged markers, 128 windows, 18 new, 277 of 637 in all (43.5%)
+    drc_windows: build/drc_seeds/a5_seed_5: pass, 0 judged markers, 128 windows, 11 new, 288 of 637 in all (45.2%)
+    drc_windows: build/drc_seeds/a5_seed_6: pass, 0 judged markers, 128 windows, 12 new, 300 of 637 in all (47.1%)
+    drc_windows: build/drc_seeds/a5_seed_7: pass, 0 judged markers, 128 windows, 12 new, 312 of 637 in all (49.0%)
+    drc_windows: build/drc_seeds/a5_seed_8: pass, 0 judged markers, 128 windows, 11 new, 323 of 637 in all (50.7%)
+    drc_windows: build/drc_seeds/a5_seed_9: pass, 0 judged markers, 128 windows, 14 new, 337 of 637 in all (52.9%)
+    drc_windows: build/drc_seeds/a5_seed_10: pass, 0 judged markers, 128 windows, 8 new, 345 of 637 in all (54.2%)
+    drc_windows: 345 of 637 windows checked in 11 draws, 0 judged markers
+
+345 of 637 windows, against release 1.0's 318 in 9 draws, with no judged marker. The
+draws are random, so the windows are not 1.0's. As on route_19 they fall mostly on the
+centre and on the north and south row bands, and seldom over the memory banks and the
+east ends of the row bands, and the last draws added 8 to 14 windows each. The other 292
+windows were not checked on route_20. The stock-rule markers in the drawn windows are
+in the same 14 rules as route_19's (V7.M8.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, M1.S.2 and
+the others that stock blocks break too).
 
 What was not done or not checked
 --------------------------------

@@ -26,7 +26,7 @@ picture from the final DEF (`make floorplan_picture`). The routed layout is in
 
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
-| 1.1 | 098c680 (release run under way) | route_20 | every memory clock gated by its access; each register cluster of a clock gate on a copy of the gate and a leaf buffer, which cut the clock network's power |
+| 1.1 | 098c680 | route_20 | every memory clock gated by its access; each register cluster of a clock gate on a copy of the gate and a leaf buffer, which cut the clock network's power |
 | 1.0 | 5f627c3 | route_19 | first release |
 
 Release 1.1 changes the RTL only in the memory wrappers, which now gate
@@ -56,38 +56,39 @@ specification's floorplan section gives the derivation. The planned size is
 61,300 cells, the first synthesis at four lanes, with a ceiling of 123,000.
 
 Figures come from the final layout route_20 as `make signoff
-SIGNOFF_FLAGS=--record` built and checked it from a clean checkout of commit
-84a2832 (the record run), unless the last column says otherwise. The release
-run of 098c680 with the release bars is under way. Release 1.0's figures (route_19) stand beside them. Power, the
+SIGNOFF_FLAGS=--release` built and checked it from a clean checkout of the
+release commit 098c680 (the release run), unless the last column says
+otherwise. The release run's figures equal the record run's (its record
+check compared all 20). Release 1.0's figures (route_19) stand beside them. Power, the
 memories' leakage and IR drop rest on the abstract memory models and are
 estimates.
 
 | Target | Limit | 1.1 (route_20) | 1.0 (route_19) | Run of the 1.1 figure |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +24.9 ps at SS and hold WNS +9.6 ps at FF in the functional mode; scan shift +222.5 ps and +9.6 ps; flow +26.3 ps and +9.9 ps | +21.3 and +8.7 ps; scan shift +207.2 and +8.7 ps | record run, slack, both modes at SS, TT and FF |
-| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | 4,096 | record run, bench and goals |
-| bench_latency_cycles | at most 28 | 23 | 23 | record run, bench and goals |
-| synthesized cells | planned 61,300, at most 123,000 | 61,184 in the netlist (synth_cells), 61,118 without its buffers and ties (the size check's count) | 61,283 and 61,215 | record run, size |
-| die area | at most 59,200 um2 | 59,198.1 um2 (480.816 x 123.120 um) | the same | record run, goals |
+| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +24.9 ps at SS and hold WNS +9.6 ps at FF in the functional mode; scan shift +222.5 ps and +9.6 ps; flow +26.3 ps and +9.9 ps | +21.3 and +8.7 ps; scan shift +207.2 and +8.7 ps | release sign-off, slack, both modes at SS, TT and FF |
+| symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | 4,096 | release sign-off, bench and goals |
+| bench_latency_cycles | at most 28 | 23 | 23 | release sign-off, bench and goals |
+| synthesized cells | planned 61,300, at most 123,000 | 61,184 in the netlist (synth_cells), 61,118 without its buffers and ties (the size check's count) | 61,283 and 61,215 | release sign-off, size |
+| die area | at most 59,200 um2 | 59,198.1 um2 (480.816 x 123.120 um) | the same | release sign-off, goals |
 | utilization (cells, taps and memories over the core) | 62% at freeze | 62.1% placed, 64.5% after routing | 62.0% and 65.7% | floorplan check, utilization report |
 | clk insertion at SS, no derate | 350 ps | 340.2 ps (TT 279.3 ps, FF 248.5 ps) | 334.7 ps (TT 273.9, FF 243.0) | clock report |
 | clk skew at SS, no derate | 40 ps | 30.0 ps (TT 34.8 ps, FF 39.5 ps) | 32.0 ps (TT 34.6, FF 39.6) | clock report |
-| clock slew | 60 ps at TT | 31.7 ps | 36.3 ps | record run, clocks |
+| clock slew | 60 ps at TT | 31.7 ps | 36.3 ps | release sign-off, clocks |
 | memories' power from their views, workload at TT (estimate) | at most 40 mW | 3.0 mW | 79.0 mW | power check summed by part |
 | clock network's power, workload at TT | at most 15 mW | 8.7 mW | 21.9 mW (21.3 mW in the plan's sum over fewer cells) | power check summed by part |
 | TT leakage of the logic cells, before and after Vt recovery | after at most 75.7 uW | 58.7 uW and 52.1 uW (power check's sum 56.3 uW) | 81.1 and 75.7 uW (79.3 uW) | Vt recovery stage |
 | TT leakage of the clock network | below 52.7 uW | 29.1 uW over 3,349 cells (power check's sum 31.3 uW) | 52.7 uW over 5,935 cells (54.2 uW) | clock report |
-| router DRC markers | 0 | 0 | 0 | route and ECO stages, record run, routing |
-| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 277 of 637 windows (5 draws so far) | 0 markers in 318 windows | record run, drc and draws with seeds 1 to 4 |
-| static IR drop per rail (estimate) | 3% | VDD 1.18%, VSS 0.82% | VDD 2.17%, VSS 1.57% | record run, ir |
-| power on the workload at TT (estimate) | | 85.6 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 174.7 mW, 147.5 mW in the memories | record run, power |
+| router DRC markers | 0 | 0 | 0 | route and ECO stages, release sign-off, routing |
+| DRC (sign-off deck) | no class beyond a stock block's | 0 markers outside the stock rules, in 345 of 637 windows over 11 draws | 0 markers in 318 windows | release sign-off, drc and draws with seeds 1 to 10 |
+| static IR drop per rail (estimate) | 3% | VDD 1.18%, VSS 0.82% | VDD 2.17%, VSS 1.57% | release sign-off, ir |
+| power on the workload at TT (estimate) | | 85.6 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 174.7 mW, 147.5 mW in the memories | release sign-off, power |
 | Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 0.9%, LVT 18.6%, RVT 80.5% | SLVT 1.7%, LVT 21.5%, RVT 76.8% | Vt mix report |
-| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | the same | record run, coverage |
-| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 95% | 90% and 95% | record run, mutants |
-| planted faults of the design review | each caught | 10 of 10 | 9 of 9 | record run, faults |
+| coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.7% | the same | release sign-off, coverage |
+| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 95% | 90% and 95% | release sign-off, mutants |
+| planted faults of the design review | each caught | 10 of 10 | 9 of 9 | release sign-off, faults |
 | scan chains | 12, balanced within one flop | 12 of 1,473 and 1,474 flops, all flushed | the same | scan flush |
 | hand-off views | each check passes | 21 of 21 items pass | 20 of 21 | view check |
-| equivalence of the final netlist with the RTL | proved | proved by the sign-off and by the own run (two proofs) | the same | record run, equiv, own equivalence run |
+| equivalence of the final netlist with the RTL | proved | proved by the sign-off and by the own run (two proofs) | the same | release sign-off, equiv, own equivalence run |
 
 ## What is closed and what is open
 
@@ -130,14 +131,19 @@ Closed in release 1.1:
   rebuilt route_20 (GDS SHA-256 d46da44b..., equal to the working build's),
   passed every own check, the view check included, and ended in SIGNOFF PASS
   with 30 checks passed, so the record holds route_20's figures.
+- Release 1.1: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` from a
+  clean checkout of 098c680 rebuilt the same GDS, passed every own check and
+  ended in **SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen,
+  antenna, levels**. The target passed as a whole, with no listed item.
 
 Open:
 
-- DRC ran on 277 of route_20's 637 windows (the record run's draw and seeds 1
-  to 4, more seeds running), without a
-  marker outside the stock rules. Release 1.0's draws reached 318 windows.
-  The draws fall mostly on the centre and on the north and south row bands
-  (`scripts/drc_windows.py --map`).
+- DRC ran on 345 of route_20's 637 windows in 11 draws (the release run's
+  and seeds 1 to 10), without a marker outside the stock rules; release 1.0's
+  9 draws reached 318 windows. The draws are random, so these are not the
+  same windows as 1.0's. They fall mostly on the centre and on the north and
+  south row bands, and seldom over the memory banks (`scripts/drc_windows.py
+  --map`). The other 292 windows were not checked.
 - The timing model writer's `fft_ready` hold constraint: on route_19 it gave
   a rising `fft_ready` 14.3 ps more hold constraint at SS than the timer on
   the same netlist and parasitics, and the view item failed. On route_20 it
