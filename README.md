@@ -33,7 +33,8 @@ Release 1.1 changes the RTL only in the memory wrappers, which now gate
 their memory's clock (commit 65ed16b), and the flow only in the clock tree
 stage (commit 61ecad8). The record of the release, with the power by part
 before and after, the clock attempts and the timing of both releases, is
-[runs/release_1.1.rst](runs/release_1.1.rst).
+[runs/release_1.1.rst](runs/release_1.1.rst); that of release 1.0 is
+[runs/release_1.0.rst](runs/release_1.0.rst).
 
 To rebuild release 1.0, check out its commit in a folder of its own, with an
 empty build folder, and run the flow or the whole target there:
