@@ -1,15 +1,32 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed Pisces-RSB layout."""
+"""Floorplan, pin, spare cell and scan check of a Pisces-RSB layout."""
 
 import argparse
 import collections
+import csv
+import math
 import os
 import re
 import sys
 
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
-FLOP_MASTER = re.compile(r"SDFH")
-LATCH_MASTER = re.compile(r"DLL")
+FLOP_MASTER = re.compile(r"^(DFF|DFH|SDF|ASYNC_DFF)")
+LATCH_MASTER = re.compile(r"^(DLL|DHL)")
+CLOCK_GATE_MASTER = re.compile(r"^ICG")
+SPARE_NAME = re.compile(r"spare_(c\d+)_(\w+)")
+PIN_TABLE_HEADER = ["pin", "layer", "x0", "y0", "x1", "y1"]
+
+# DEF orientation as the matrix (a, b, c, d) taking (x, y) to (a x + b y, c x + d y)
+ORIENTATIONS = {
+    "N": (1, 0, 0, 1),
+    "W": (0, -1, 1, 0),
+    "S": (-1, 0, 0, -1),
+    "E": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1),
+    "FE": (0, -1, -1, 0),
+    "FS": (1, 0, 0, -1),
+    "FW": (0, 1, 1, 0),
+}
 PASS_MASTERS = re.compile(r"^(BUF|INV|HB|CKINV)")
 SKIPPED_MASTERS = re.compile(r"^(FILLER|DECAP)")
 PIN_SIDES = [
@@ -109,12 +126,40 @@ def read_lefs(paths):
     return masters
 
 
-def sections(text):
+def sections(text, path):
     """The DEF's sections by keyword, each as the list of its statements."""
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|BLOCKAGES|SPECIALNETS) \d+ ;(.*?)^END \1", text, re.M | re.S):
-        found[match.group(1)] = [part.strip() for part in re.split(r";\s*\n", match.group(2)) if part.strip()]
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|BLOCKAGES|SPECIALNETS) (\d+) ;(.*?)^END \1", text, re.M | re.S):
+        keyword, count, body = match.groups()
+        statements = [part.strip() for part in re.split(r";\s*\n", body) if part.strip()]
+        if len(statements) != int(count):
+            raise CheckError(f"{path}: {keyword} declares {count} statements but {len(statements)} were read")
+        found[keyword] = statements
     return found
+
+
+def read_pin(entry, path):
+    """Net, shapes and placement of a signal pin's statement, in database units."""
+    match = re.match(r"- (\S+) \+ NET (\S+)", entry)
+    if not match:
+        raise CheckError(f"{path}: cannot read the pin '{entry[:80]}'")
+    shapes = [
+        (layer, tuple(int(value) for value in corners))
+        for layer, *corners in re.findall(
+            r"\+ LAYER (\S+)(?: (?:MASK|SPACING|DESIGNRULEWIDTH) \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+    ]
+    if len(shapes) != entry.count("+ LAYER "):
+        raise CheckError(f"{path}: cannot read the shapes of the pin '{entry[:80]}'")
+    places = re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+    if len(places) != len(re.findall(r"\+ (?:PLACED|FIXED|COVER) ", entry)):
+        raise CheckError(f"{path}: cannot read the placement of the pin '{entry[:80]}'")
+    return {
+        "net": unescape(match.group(2)),
+        "layers": [layer for layer, _ in shapes],
+        "shapes": shapes,
+        "other_shapes": entry.count("+ POLYGON ") + entry.count("+ VIA "),
+        "origins": [(int(x), int(y), orient) for x, y, orient in places],
+    }
 
 
 def read_def(path):
@@ -126,30 +171,34 @@ def read_def(path):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not units or not die:
         raise CheckError(f"{path} has no UNITS or DIEAREA: not a DEF of a placed design")
-    scale = float(units.group(1))
-    found = sections(text)
+    scale = int(units.group(1))
+    found = sections(text, path)
     for needed in ("COMPONENTS", "PINS", "NETS"):
         if needed not in found:
             raise CheckError(f"{path} has no {needed} section")
-    layout = {"die": [int(value) / scale for value in die.groups()], "cells": {}, "pins": {}, "nets": {}, "blockages": []}
+    layout = {"scale": scale, "die": [int(value) / scale for value in die.groups()], "cells": {}, "pins": {}, "nets": {}, "blockages": []}
+
+    # read the components
     for entry in found["COMPONENTS"]:
         match = re.match(r"- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+))?", entry, re.S)
         if not match:
             raise CheckError(f"{path}: cannot read the component '{entry[:80]}'")
         name, master, x, y, orient = match.groups()
+        if x is None and re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER)\b", entry):
+            raise CheckError(f"{path}: cannot read the placement of the component '{entry[:80]}'")
         place = None if x is None else (int(x) / scale, int(y) / scale, orient)
         layout["cells"][unescape(name)] = {"master": master, "place": place}
+
+    # read the signal pins
     for entry in found["PINS"]:
-        match = re.match(r"- (\S+) \+ NET (\S+)", entry)
-        if not match or "USE POWER" in entry or "USE GROUND" in entry:
+        if "USE POWER" in entry or "USE GROUND" in entry:
             continue
-        layers = re.findall(r"\+ LAYER (\w+)", entry)
-        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
-        layout["pins"][unescape(match.group(1))] = {
-            "net": unescape(match.group(2)),
-            "layers": layers,
-            "place": None if not placed else (int(placed.group(1)) / scale, int(placed.group(2)) / scale),
-        }
+        pin = read_pin(entry, path)
+        origins = pin["origins"]
+        pin["place"] = (origins[0][0] / scale, origins[0][1] / scale) if origins else None
+        layout["pins"][unescape(entry.split()[1])] = pin
+
+    # read the nets and whether they carry wires
     for entry in found["NETS"]:
         match = re.match(r"- (\S+)", entry)
         if not match:
@@ -157,11 +206,20 @@ def read_def(path):
         head = entry.split("+", 1)[0]
         ends = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
-        layout["nets"][unescape(match.group(1))] = {"ends": ends, "layers": layers}
+        routed = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) ", entry) is not None
+        layout["nets"][unescape(match.group(1))] = {"ends": ends, "layers": layers, "routed": routed}
+        unknown = [inst for inst, _ in ends if inst != "PIN" and inst not in layout["cells"]]
+        if unknown:
+            raise CheckError(f"{path}: the net {match.group(1)} reaches {unknown[0]}, which is no component")
+
+    # read the placement blockages
     for entry in found.get("BLOCKAGES", []):
+        if not entry.startswith("- PLACEMENT"):
+            continue
         match = re.match(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
-        if match:
-            layout["blockages"].append([int(value) / scale for value in match.groups()])
+        if not match:
+            raise CheckError(f"{path}: cannot read the blockage '{entry[:80]}'")
+        layout["blockages"].append([int(value) / scale for value in match.groups()])
     return layout
 
 
@@ -183,7 +241,7 @@ def matches(name, pattern):
 
 
 def check_utilization(report, layout, masters, core, target, frozen):
-    area = 0.0
+    area = spare_area = 0.0
     for name, cell in layout["cells"].items():
         if SKIPPED_MASTERS.match(cell["master"]):
             continue
@@ -191,9 +249,12 @@ def check_utilization(report, layout, masters, core, target, frozen):
             raise CheckError(f"no LEF gives the size of {cell['master']} ({name})")
         size = masters[cell["master"]]
         area += size["width"] * size["height"]
+        if name.startswith("spare_"):
+            spare_area += size["width"] * size["height"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
-    detail = f"{utilization:.1%} of {core_area:.0f} um2 ({area:.0f} um2 of cells and memories), target {target:.0%} +- 1 point"
+    detail = (f"{utilization:.1%} of {core_area:.0f} um2 ({area:.0f} um2 of cells and memories, "
+              f"{spare_area:.0f} um2 of them spares), target {target:.0%} +- 1 point")
     if frozen:
         report.check("utilization", abs(utilization - target) <= 0.01, detail)
     else:
@@ -273,6 +334,213 @@ def check_pins(report, layout):
     report.check("pin names", not unmatched, f"pins without a planned side: {unmatched[:5]}")
 
 
+def read_pin_table(path, scale):
+    """Layer and rectangle of each pin in the table, in database units."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise CheckError(f"cannot read the pin table {path}: {error}")
+    table, header = {}, None
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in next(csv.reader([line]))]
+        if header is None:
+            if fields != PIN_TABLE_HEADER:
+                raise CheckError(f"{path}:{number}: expected the header {','.join(PIN_TABLE_HEADER)}")
+            header = fields
+            continue
+        if len(fields) != len(PIN_TABLE_HEADER):
+            raise CheckError(f"{path}:{number}: {len(fields)} fields, expected {len(PIN_TABLE_HEADER)}")
+        name, layer, *corners = fields
+        try:
+            values = [float(corner) * scale for corner in corners]
+        except ValueError:
+            raise CheckError(f"{path}:{number}: cannot read the rectangle of {name}")
+        if any(abs(value - round(value)) > 1e-6 for value in values):
+            raise CheckError(f"{path}:{number}: the rectangle of {name} is off the database grid")
+        box = tuple(round(value) for value in values)
+        if box[0] >= box[2] or box[1] >= box[3]:
+            raise CheckError(f"{path}:{number}: the rectangle of {name} is empty")
+        if name in table:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        table[name] = (layer, box)
+    if not table:
+        raise CheckError(f"{path} lists no pins")
+    return table
+
+
+def pin_shape(name, pin):
+    """The pin's one rectangle on the die, or None and what it has instead."""
+    if pin["other_shapes"] or len(pin["shapes"]) != 1 or len(pin["origins"]) != 1:
+        return None, f"{len(pin['shapes'])} rectangles, {pin['other_shapes']} other shapes, {len(pin['origins'])} placements"
+    layer, (x0, y0, x1, y1) = pin["shapes"][0]
+    x, y, orient = pin["origins"][0]
+    if orient not in ORIENTATIONS:
+        raise CheckError(f"pin {name} has the orientation {orient}, which the check does not know")
+    a, b, c, d = ORIENTATIONS[orient]
+    xs = [x + a * px + b * py for px, py in ((x0, y0), (x1, y1))]
+    ys = [y + c * px + d * py for px, py in ((x0, y0), (x1, y1))]
+    return (layer, (min(xs), min(ys), max(xs), max(ys))), None
+
+
+def check_pin_table(report, layout, table, path):
+    scale = layout["scale"]
+    missing = sorted(set(table) - set(layout["pins"]))
+    extra = sorted(set(layout["pins"]) - set(table))
+    differing, largest, largest_pin = [], 0, None
+    for name in sorted(set(table) & set(layout["pins"])):
+        shape, reason = pin_shape(name, layout["pins"][name])
+        layer, box = table[name]
+        if shape is None:
+            differing.append(f"{name} has {reason}")
+        elif shape[0] != layer:
+            differing.append(f"{name} on {shape[0]}, not {layer}")
+        elif shape[1] != box:
+            difference = max(abs(ours - theirs) for ours, theirs in zip(shape[1], box))
+            differing.append(f"{name} off by {difference / scale:.3f} um")
+            if difference > largest:
+                largest, largest_pin = difference, name
+    detail = f"{len(layout['pins'])} pins against {len(table)} in {path}, {len(differing)} differ"
+    if largest_pin:
+        detail += f", largest difference {largest / scale:.3f} um ({largest_pin})"
+    if differing:
+        detail += f"; {'; '.join(differing[:4])}"
+    if missing:
+        detail += f"; missing {', '.join(missing[:4])}"
+    if extra:
+        detail += f"; not in the table {', '.join(extra[:4])}"
+    report.check("pin table", not differing and not missing and not extra, detail)
+
+
+def spare_plan(settings):
+    """Master of each cell of a spare cluster, by its name in the cluster."""
+    cells, tie, vt = settings.get("spare_cells"), settings.get("spare_tie"), settings.get("spare_vt")
+    if not isinstance(cells, list) or len(cells) % 2 or not isinstance(tie, str) or not isinstance(vt, str):
+        raise CheckError("the settings lack spare_cells as pairs of name and master, spare_tie or spare_vt")
+    plan = {name: f"{stem}_ASAP7_75t_{vt}" for name, stem in zip(cells[0::2], cells[1::2])}
+    if len(plan) != len(cells) // 2 or "tie" in plan:
+        raise CheckError("spare_cells repeats a name or uses the name tie")
+    plan["tie"] = f"{tie}_ASAP7_75t_{vt}"
+    return plan
+
+
+def spare_clusters(layout, plan):
+    """Spare instances by cluster and cell name, and the spare_* names that fit no cluster."""
+    clusters, foreign = collections.defaultdict(dict), []
+    for name in layout["cells"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match and match.group(2) in plan:
+            clusters[match.group(1)][match.group(2)] = name
+        else:
+            foreign.append(name)
+    return dict(clusters), sorted(foreign)
+
+
+def cell_centre(cell, masters):
+    x, y, orient = cell["place"]
+    width, height = masters[cell["master"]]["width"], masters[cell["master"]]["height"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def cluster_centre(members, layout, masters):
+    centres = [cell_centre(layout["cells"][name], masters) for name in members.values() if layout["cells"][name]["place"]]
+    if not centres:
+        return None, 0.0
+    centre = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+    return centre, max(math.dist(point, centre) for point in centres)
+
+
+def check_spares(report, layout, masters, pins_of, settings):
+    plan = spare_plan(settings)
+    expected = int(number(settings, "spare_cluster_count"))
+    pitch = number(settings, "spare_pitch")
+    for master in plan.values():
+        if master not in masters:
+            raise CheckError(f"no LEF gives the spare master {master}")
+    tie_outputs = [pin for pin, direction in masters[plan["tie"]]["pins"].items() if direction == "OUTPUT"]
+    if len(tie_outputs) != 1:
+        raise CheckError(f"the tie master {plan['tie']} has {len(tie_outputs)} outputs")
+    clusters, foreign = spare_clusters(layout, plan)
+
+    # count the clusters and their cells
+    faults = []
+    if not clusters and expected:
+        faults.append("the layout holds no spare cell")
+    elif len(clusters) != expected:
+        faults.append(f"{len(clusters)} clusters, {expected} expected")
+    if foreign:
+        faults.append(f"{len(foreign)} spare_* cells outside the plan ({', '.join(foreign[:3])})")
+    kinds = collections.Counter()
+    for cluster, members in sorted(clusters.items()):
+        absent = [cell for cell in plan if cell not in members]
+        if absent:
+            faults.append(f"{cluster} lacks {', '.join(absent[:4])}")
+        for cell, name in sorted(members.items()):
+            master = layout["cells"][name]["master"]
+            kinds[master.split("_ASAP7")[0]] += 1
+            if master != plan[cell]:
+                faults.append(f"{name} is {master}, not {plan[cell]}")
+            if layout["cells"][name]["place"] is None:
+                faults.append(f"{name} is not placed")
+
+    # hold every input on the cluster's own tie and leave the outputs open
+    tie_pin = tie_outputs[0]
+    for cluster, members in sorted(clusters.items()):
+        tie = members.get("tie")
+        if tie is None:
+            continue
+        low = pins_of[tie].get(tie_pin)
+        if low is None:
+            faults.append(f"{tie} {tie_pin} is open")
+        held = {(tie, tie_pin)}
+        for cell, name in sorted(members.items()):
+            master = layout["cells"][name]["master"]
+            if master not in masters:
+                raise CheckError(f"no LEF gives the size of {master} ({name})")
+            for pin, direction in sorted(masters[master]["pins"].items()):
+                net = pins_of[name].get(pin)
+                if direction == "INPUT" and (low is None or net != low):
+                    faults.append(f"{name} {pin} on {net or 'no net'}, not the tie")
+                elif direction == "INPUT":
+                    held.add((name, pin))
+                elif direction == "OUTPUT" and net is not None and cell != "tie":
+                    faults.append(f"{name} {pin} drives {net}")
+        if low is not None:
+            others = [f"{inst} {pin}" for inst, pin in layout["nets"][low]["ends"] if (inst, pin) not in held]
+            if others:
+                faults.append(f"tie net {low} also reaches {', '.join(others[:2])}")
+
+    # measure the cluster span
+    # A cluster wider than half the lattice pitch has been pulled apart by
+    # the placer or a repair step and no longer serves its own area.
+    span, widest = 0.0, None
+    for cluster, members in clusters.items():
+        _, local = cluster_centre(members, layout, masters)
+        if local > span:
+            span, widest = local, cluster
+    if span > pitch / 2:
+        faults.append(f"{widest} spreads {span:.1f} um from its centre, over half the {pitch:g} um pitch")
+
+    cells = sum(len(members) for members in clusters.values())
+    detail = (f"{len(clusters)} clusters of {len(plan) - 1} cells and a tie ({cells} cells), {expected} expected, "
+              f"span at most {span:.2f} um" + (f" ({widest})" if widest else ""))
+    if faults:
+        detail += f"; {len(faults)} faults: {'; '.join(faults[:4])}"
+    report.check("spare cells", not faults, detail)
+    if kinds:
+        report.note("spare masters", ", ".join(f"{stem} {count}" for stem, count in sorted(kinds.items())))
+
+
+def check_routing(report, layout):
+    bare = sorted(name for name, net in layout["nets"].items() if len(net["ends"]) > 1 and not net["routed"])
+    report.check("routing", not bare, f"{len(layout['nets'])} nets, {len(bare)} of two or more ends without wires {bare[:3]}")
+
+
 def check_layers(report, layout, settings):
     faults = []
     for key in ("signal_layers", "clock_layers"):
@@ -291,12 +559,19 @@ def check_layers(report, layout, settings):
     report.check("signal layers", not faults, "signals within M1-M7" if not faults else f"{len(faults)} faults {faults[:3]}")
 
 
-def check_chains(report, layout, masters, chain_count):
+def flop_kind(master, masters):
+    """'scan' or 'plain' for a flip-flop master, None for any other cell."""
+    pins = masters.get(master, {}).get("pins", {})
+    if "CLK" not in pins or LATCH_MASTER.match(master) or CLOCK_GATE_MASTER.match(master):
+        return None
+    if not FLOP_MASTER.match(master):
+        raise CheckError(f"{master} has a CLK pin but is no known flop, latch or clock gate")
+    return "scan" if "SI" in pins else "plain"
+
+
+def check_chains(report, layout, masters, pins_of, chain_count):
     cells, nets = layout["cells"], layout["nets"]
-    pins_of = collections.defaultdict(dict)
-    for net_name, net in nets.items():
-        for inst, pin in net["ends"]:
-            pins_of[inst][pin] = net_name
+    kinds = {master: flop_kind(master, masters) for master in {cell["master"] for cell in cells.values()}}
 
     def direction(inst, pin):
         return masters.get(cells[inst]["master"], {}).get("pins", {}).get(pin)
@@ -331,7 +606,7 @@ def check_chains(report, layout, masters, chain_count):
                         found.append(("out", pin))
                     continue
                 master = cells[inst]["master"]
-                if FLOP_MASTER.match(master) and pin == "SI":
+                if kinds[master] == "scan" and pin == "SI":
                     found.append(("flop", inst))
                 elif LATCH_MASTER.match(master) and pin == "D":
                     found.append(("latch", inst))
@@ -340,7 +615,10 @@ def check_chains(report, layout, masters, chain_count):
         return found
 
     lengths, faults = [], []
-    scan_flops = {name for name, cell in cells.items() if FLOP_MASTER.match(cell["master"])}
+    flops_of = {"scan": set(), "plain": set()}
+    for name, cell in cells.items():
+        if kinds[cell["master"]] and not name.startswith("spare_"):
+            flops_of[kinds[cell["master"]]].add(name)
     visited = set()
     for chain in range(chain_count):
         port = f"scan_in[{chain}]"
@@ -380,20 +658,53 @@ def check_chains(report, layout, masters, chain_count):
         if last_flop is not None and "sync_stage1" in last_flop:
             faults.append(f"chain {chain} ends on a synchronizer's first stage {last_flop}")
         lengths.append(flops)
-    missing = len(scan_flops - visited)
+
+    # hold every flop outside the spares on a chain and keep the spares off
+    missing = sorted((flops_of["scan"] | flops_of["plain"]) - visited)
+    plain = sorted(flops_of["plain"])
+    spares = sorted(name for name in visited if name.startswith("spare_"))
+    if missing:
+        faults.append(f"off every chain: {', '.join(missing[:3])}")
+    if plain:
+        faults.append(f"plain flops: {', '.join(plain[:3])}")
+    if spares:
+        faults.append(f"spares on a chain: {', '.join(spares[:3])}")
     if lengths:
-        detail = f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} scan flops on no chain"
+        detail = f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops"
     else:
         detail = "no chain found"
-    balanced = len(lengths) == chain_count and lengths and max(lengths) - min(lengths) <= 1 and missing == 0
+    detail += f", {len(missing)} flops on no chain, {len(plain)} plain flops, {len(spares)} spare flops on a chain"
+    balanced = len(lengths) == chain_count and lengths and max(lengths) - min(lengths) <= 1
     report.check("scan chains", bool(balanced) and not faults, detail + ("" if not faults else "; " + "; ".join(faults[:4])))
+
+
+def read_masters(settings, extra_lefs):
+    """Masters of the technology, cell and memory LEFs of the settings and of any extra LEF."""
+    lef_files = [settings.get("tech_lef")] if settings.get("tech_lef") else []
+    cell_lefs = settings.get("cell_lefs")
+    memory_lefs = settings.get("memory_lefs")
+    if not isinstance(cell_lefs, list) or not isinstance(memory_lefs, list):
+        raise CheckError("the settings lack cell_lefs or memory_lefs")
+    return read_lefs(lef_files + cell_lefs + memory_lefs + extra_lefs)
+
+
+def connections(layout):
+    """The net on each pin of each instance."""
+    pins_of = collections.defaultdict(dict)
+    for net_name, net in layout["nets"].items():
+        for inst, pin in net["ends"]:
+            pins_of[inst][pin] = net_name
+    return pins_of
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF, or the routed one with --routed")
     parser.add_argument("--settings", required=True, help="flow settings (flow/settings.tcl)")
-    parser.add_argument("--frozen", action="store_true", help="hold utilization to its target, once the outline is frozen")
+    parser.add_argument("--lef", action="append", default=[], help="LEF beyond those of the settings; repeat for each")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--frozen", action="store_true", help="hold utilization to its target, once the outline is frozen")
+    mode.add_argument("--routed", action="store_true", help="the DEF is routed: report utilization only and check the wires")
     args = parser.parse_args()
 
     report = Report()
@@ -402,23 +713,28 @@ def main():
         settings = read_settings(args.settings)
         margin = number(settings, "core_margin")
         core = (margin, margin, margin + number(settings, "core_width"), margin + number(settings, "core_height"))
-        lef_files = [settings.get("tech_lef")] if settings.get("tech_lef") else []
-        cell_lefs = settings.get("cell_lefs")
         memory_names = settings.get("memory_masters")
-        memory_lefs = settings.get("memory_lefs")
-        if not isinstance(cell_lefs, list) or not isinstance(memory_names, list) or not isinstance(memory_lefs, list):
-            raise CheckError("the settings lack cell_lefs, memory_masters or memory_lefs")
-        lef_files += cell_lefs + memory_lefs
-        masters = read_lefs(lef_files)
+        pin_table = settings.get("pin_table")
+        if not isinstance(memory_names, list) or not isinstance(pin_table, str):
+            raise CheckError("the settings lack memory_masters or pin_table")
+        masters = read_masters(settings, args.lef)
         layout = read_def(args.def_file)
+        table = read_pin_table(pin_table, layout["scale"])
+        pins_of = connections(layout)
         print(f"check_floorplan: {len(layout['cells'])} components, {len(layout['nets'])} nets, {len(layout['pins'])} signal pins")
 
+        # The utilization target holds the placed layout. The routed one
+        # adds clock and repair buffers, so its figure is reported only.
         check_utilization(report, layout, masters, core, number(settings, "utilization_target"), args.frozen)
         boxes = check_macros(report, layout, masters, core, set(memory_names))
         check_channels(report, layout, boxes)
         check_pins(report, layout)
+        check_pin_table(report, layout, table, pin_table)
         check_layers(report, layout, settings)
-        check_chains(report, layout, masters, int(number(settings, "scan_chain_count")))
+        if args.routed:
+            check_routing(report, layout)
+        check_spares(report, layout, masters, pins_of, settings)
+        check_chains(report, layout, masters, pins_of, int(number(settings, "scan_chain_count")))
     except CheckError as error:
         print(f"check_floorplan: ERROR: {error}", file=sys.stderr)
         return 2

@@ -13,7 +13,8 @@ MEMORY_PARTS = {
     "fakeregfile_64x64": "prefix staging memories",
     "fakeregfile_128x64": "coefficient memory",
 }
-PART_ORDER = list(MEMORY_PARTS.values()) + ["clock tree buffers", "clock gates", "registers and latches", "other logic"]
+PART_ORDER = list(MEMORY_PARTS.values()) + ["clock tree buffers", "clock gates", "registers and latches", "other logic",
+                                            "spare cells"]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ASYNC)")
 FILL = re.compile(r"^(FILLER|FILLERxp|TAPCELL|DECAP)")
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -90,6 +91,10 @@ def main():
             if cell not in macro_mw:
                 fail(f"no full-load figure for {cell} in {args.limits}")
             full_load += macro_mw[cell]
+        elif name.startswith("spare_"):
+            if name in clock_names:
+                fail(f"{instances_file}:{number}: spare cell {name} is in the clock network")
+            part = "spare cells"
         elif name in clock_names:
             part = "clock gates" if cell.startswith("ICG") else "clock tree buffers"
         elif FILL.match(cell):
@@ -127,7 +132,8 @@ def main():
     clock_leakage = parts["clock tree buffers"]["leakage"] + parts["clock gates"]["leakage"]
     logic_leakage = sum(parts[name]["leakage"] for name in PART_ORDER if name not in MEMORY_PARTS.values())
     print(f"power_by_part: memories {memories:.1f} mW from their views (estimate), clock network {clock:.1f} mW")
-    print(f"power_by_part: leakage of the logic cells {logic_leakage:.1f} uW, of the clock network {clock_leakage:.1f} uW")
+    print(f"power_by_part: leakage of the logic cells {logic_leakage:.1f} uW, of the clock network {clock_leakage:.1f} uW, "
+          f"of the spare cells {parts['spare cells']['leakage']:.1f} uW")
     print(f"power_by_part: instances {summed:.1f} mW, with {full_load:.1f} mW of full-load memory figures "
           f"{summed + full_load:.1f} mW, the run's power_mw {power_mw:.1f}")
 

@@ -84,6 +84,7 @@ def main():
     # sum the areas by kind
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
     counts = {kind: 0 for kind in areas}
+    spare_area, spare_count = 0.0, 0
     unknown = set()
     unplaced = []
     for name, master, placed in components:
@@ -103,6 +104,9 @@ def main():
             kind = "cells"
         areas[kind] += info["area"]
         counts[kind] += 1
+        if kind == "cells" and name.replace("\\", "").startswith("spare_"):
+            spare_area += info["area"]
+            spare_count += 1
     if unknown:
         fail(f"{len(unknown)} masters not in the LEFs: {' '.join(sorted(unknown)[:10])}")
 
@@ -112,7 +116,10 @@ def main():
     for kind in ("cells", "taps", "macros", "fill"):
         print(f"report_utilization: {kind:7s} {counts[kind]:7d} instances, {areas[kind]:10.1f} um2, "
               f"{100.0 * areas[kind] / core_area:5.1f} % of the core")
+    print(f"report_utilization: spares  {spare_count:7d} instances, {spare_area:10.1f} um2, "
+          f"{100.0 * spare_area / core_area:5.1f} % of the core, counted among the cells")
     print(f"report_utilization: utilization (cells, taps and macros over the core) {utilization:.1f} %")
+    print(f"report_utilization: utilization without the spare cells {100.0 * (used - spare_area) / core_area:.1f} %")
 
     failures = []
     if unplaced:
