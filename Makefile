@@ -60,7 +60,7 @@ $(REGFILE_LEF): scripts/regfile_lef.py $(KIT_LEF)/fakeregfile_128x64.lef
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
-$(STAMPS)/floorplan.hash: flow/floorplan.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/synth.v $(REGFILE_LEF) FORCE
+$(STAMPS)/floorplan.hash: flow/floorplan.tcl flow/settings.tcl flow/pins.csv constraints/func.sdc $(BUILD)/synth.v $(REGFILE_LEF) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
@@ -297,10 +297,32 @@ early: $(BUILD)/placed.def
 	signoff run signoff/pisces_rsb.toml --early $(BUILD)/placed.def
 
 # floorplan and scan targets
-# The outline is frozen, so utilization is held to its target.
+# The outline is frozen, so utilization is held to its target on the placed
+# layout. The routed layout is held to the same pins, spares and chains.
 CHECK_FLAGS ?= --frozen
-check_floorplan: $(BUILD)/placed.def $(REGFILE_LEF)
+SLVT_LEF := $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+.PHONY: check_layout check_floorplan_test pin_table spare_list
+check_floorplan: $(BUILD)/placed.def $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl $(CHECK_FLAGS)
+
+check_layout: $(LAYOUT_DEF) $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --routed --lef $(SLVT_LEF)
+
+# the floorplan checks, shown to fail on broken copies of the routed layout
+check_floorplan_test: $(LAYOUT_DEF) $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
+	python3 tests/flow/check_floorplan_fail.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --routed \
+		--lef $(SLVT_LEF) --work $(BUILD)/check_floorplan_fail
+
+# pin table from the abstract of release 1.1
+# The table is committed. Run this only to write it again from the history.
+PIN_REVISION := 098c680
+pin_table:
+	python3 scripts/pin_table.py --revision $(PIN_REVISION) --release 1.1 --output flow/pins.csv
+
+# list of the spare cells for metal-only changes, committed with the views
+spare_list: $(LAYOUT_DEF) flow/settings.tcl
+	python3 scripts/spare_list.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --lef $(SLVT_LEF) \
+		--csv views/pisces_rsb_spares.csv --rst doc/spare_clusters.rst
 
 # netlist checks
 # NETLIST is the netlist of the latest layout, written from its database.
@@ -351,8 +373,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/ci_early
 	@echo "ci: sign-off checks of the routed layout"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j 8 --out build/signoff/ci_layout
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) check_floorplan
+	@echo "ci: floorplan, pin, spare and scan targets"
+	$(MAKE) check_floorplan check_layout
 	@echo "ci: equivalence of the final netlist with the RTL"
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	@echo "ci: every check passed"
@@ -365,7 +387,7 @@ signoff:
 	$(MAKE) final gds views
 	@status=0; \
 	$(MAKE) -k scan_flush xcheck equiv NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_views || status=1; \
+	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_layout check_views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 

@@ -47,7 +47,9 @@ proc check_clock_stages {stage stages} {
 
 # check that every clock gate's test enable is scan_en
 # The test enable of each clock gate, memory gates included, must reach
-# scan_en through buffers alone, so that scan shift opens every gate.
+# scan_en through buffers alone, so that scan shift opens every gate. A spare
+# gate passes with its clock, enable and test enable on its cluster's tie
+# cell, and is counted apart.
 proc check_gate_test_enables {stage} {
     set block [ord::get_db_block]
     set reached {}
@@ -75,9 +77,26 @@ proc check_gate_test_enables {stage} {
     }
     set gates 0
     set memory_gates 0
+    set spare_gates 0
     set missing {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]] && ![dict exists $reached [$inst getName]]} {
+            set tied 1
+            foreach pin {CLK ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 0
+                }
+            }
+            if {$tied} {
+                incr spare_gates
+            } else {
+                lappend missing [$inst getName]
+            }
             continue
         }
         incr gates
@@ -105,6 +124,7 @@ proc check_gate_test_enables {stage} {
         }
     }
     puts "$stage: $gates clock gates, $memory_gates of them memory gates, [expr {$gates - [llength $missing]}] with the test enable on scan_en"
+    puts "$stage: $spare_gates spare clock gates with clock, enable and test enable on their tie cells"
     if {[llength $missing]} {
         error "$stage: [llength $missing] clock gates with the test enable off scan_en, for example [join [lrange $missing 0 4] {, }]"
     }

@@ -62,7 +62,7 @@ set apb_memory_gates {}
 set leaf_drivers {}
 set branch_items {}
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
         continue
     }
     set gated_net [[$gate findITerm GCLK] getNet]

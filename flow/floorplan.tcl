@@ -196,15 +196,32 @@ puts "floorplan: [llength $channels] bank channels blocked, $removed row pieces 
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# place the pins by side
-# clk enters level with the row band above the banks, where its trunk runs
-# east, and not opposite a bank.
-set clk_y [snap [expr {($bank_top + $core_y1) / 2}] 0.048]
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clk_y] -force_to_die_boundary
-set_io_pin_constraint -pin_names {ing_*} -region top:$centre_x0-$centre_x1
-set_io_pin_constraint -pin_names {fft_*} -region bottom:$centre_x0-$centre_x1
-set_io_pin_constraint -pin_names {apb_* scan_* rst_n pclk presetn} -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# place the pins from the table of release 1.1
+# Each pin is a single rectangle, placed at its centre and size, so the
+# integration's copy of the abstract stays valid.
+set table [open $pin_table]
+set placed_pins 0
+while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign [split $line ,] name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_pins
+}
+close $table
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+puts "floorplan: $placed_pins of $signal_pins pins placed from $pin_table"
+if {$placed_pins != $signal_pins} {
+    error "floorplan: the pin table lists $placed_pins pins, the netlist has $signal_pins"
+}
 
 # report and save
 report_design_area

@@ -54,7 +54,7 @@ proc place_near {inst x y} {
 # collect the scan flops with their places and clocks
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -212,13 +212,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # remove the tie-low cells and buffers that drove the scan outputs
+# The spare cells keep their open outputs.
 set removed 1
 set dead 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match TIELO* $master] && ![string match BUF* $master]} {
+        if {(![string match TIELO* $master] && ![string match BUF* $master]) || [string match spare_* [$inst getName]]} {
             continue
         }
         set output ""

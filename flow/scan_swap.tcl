@@ -14,7 +14,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+    if {[string match spare_* [$inst getName]] || ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
         continue
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # check that no plain flop is left
 set left 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
+    if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr left
     }
 }

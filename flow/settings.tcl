@@ -81,8 +81,10 @@ set sector_span 50.0
 set memory_sector_fanout 4
 
 # pins
+# Every signal pin is placed from the table of release 1.1's pins.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_table flow/pins.csv
 
 # layers
 set signal_layers M2-M7
@@ -113,3 +115,12 @@ set v8_cut_pitch 0.114
 
 # placement
 set place_density 0.68
+
+# spare cells
+# Clusters stand on a lattice of this pitch over the logic rows, each named
+# spare_<cluster>_<cell>, with one tie cell holding every input low.
+set spare_pitch 20.0
+set spare_cluster_count 71
+set spare_cells {inv_0 INVx1 inv_1 INVx1 inv_2 INVx1 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 aoi22_0 AOI22x1 oai22_0 OAI22x1 xor2_0 XOR2x1 xnor2_0 XNOR2x1 buf_0 BUFx2 flop_0 SDFHx1 flop_1 SDFHx1 gate_0 ICGx1}
+set spare_tie TIELOx1
+set spare_vt R

@@ -43,6 +43,18 @@ proc leakage_tt {} {
     return [list $cells [lindex $power 2]]
 }
 
+# leakage of the spare cells at TT, which the logic figure includes
+proc spare_leakage_tt {} {
+    set total 0.0
+    set count 0
+    foreach cell [get_cells -quiet spare_*] {
+        lassign [sta::instance_power $cell [sta::find_corner tt]] internal switching leakage
+        set total [expr {$total + $leakage}]
+        incr count
+    }
+    return [list $count $total]
+}
+
 proc timing_summary {label} {
     set text $label
     foreach corner {ss tt ff} {
@@ -101,7 +113,7 @@ set clock_cells 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set twin [rvt_twin $master]
-    if {$twin eq "" || [$inst isDoNotTouch]} {
+    if {$twin eq "" || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[on_clock $inst]} {
@@ -186,6 +198,8 @@ set summary_after [timing_summary "after"]
 puts "vt_recovery: $summary_after"
 puts [format "vt_recovery: after, TT leakage %.3f uW in logic cells, %.3f uW with the memories" \
     [expr {$cells_after * 1e6}] [expr {$total_after * 1e6}]]
+lassign [spare_leakage_tt] spare_count spare_leakage
+puts [format "vt_recovery: %d spare cells, TT leakage %.3f uW, included in the logic cells" $spare_count [expr {$spare_leakage * 1e6}]]
 puts [format "vt_recovery: %d cells to RVT (%d tried and returned), logic-cell leakage at TT %.1f%% lower" \
     $swapped $returned [expr {100.0 * (1.0 - $cells_after / $cells_before)}]]
 
@@ -204,6 +218,8 @@ puts $channel [format "leakage_tt_logic_uw_before %.3f" [expr {$cells_before * 1
 puts $channel [format "leakage_tt_logic_uw_after %.3f" [expr {$cells_after * 1e6}]]
 puts $channel [format "leakage_tt_total_uw_before %.3f" [expr {$total_before * 1e6}]]
 puts $channel [format "leakage_tt_total_uw_after %.3f" [expr {$total_after * 1e6}]]
+puts $channel [format "leakage_tt_spare_uw %.3f" [expr {$spare_leakage * 1e6}]]
+puts $channel "spare_cells $spare_count"
 puts $channel "cells_swapped $swapped"
 puts $channel "# $summary_before"
 puts $channel "# $summary_after"

@@ -206,7 +206,7 @@ puts [format "report_clock: %s: leakage %.1f uW in the clock network's cells, %.
 read_sdc constraints/func.sdc
 set memory_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set memory ""

@@ -9,6 +9,8 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[RLS]L?$")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)\w*_ASAP7_75t_[RLS]L?$")
+SPARE = "spare_"
 LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_[RLS]L?$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_[RLS]L?$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_[RLS]L?$")
@@ -222,8 +224,13 @@ def main():
     # read the netlist
     print(f"scan chains: reading {args.netlist}", flush=True)
     instances, assigns, outputs = read_netlist(args.netlist)
-    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
-    print(f"scan chains: {len(instances)} instances, {len(scan_flops)} scan flops", flush=True)
+    # Spare flops wait for a metal change and join no chain. Every other
+    # flop must be a scan flop on exactly one chain.
+    flops = {name: master for name, (master, _) in instances.items() if FLOP.match(master)}
+    spare_flops = {name for name in flops if name.lstrip("\\").startswith(SPARE)}
+    scan_flops = {name for name, master in flops.items() if SCAN_FLOP.match(master) and name not in spare_flops}
+    plain_flops = sorted(name for name, master in flops.items() if not SCAN_FLOP.match(master) and name not in spare_flops)
+    print(f"scan chains: {len(instances)} instances, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops", flush=True)
     chains = Chains(instances, assigns, outputs)
 
     # trace every chain
@@ -253,6 +260,11 @@ def main():
 
     # check coverage and balance
     missing = scan_flops - set(stitched)
+    if plain_flops:
+        faults.append(f"{len(plain_flops)} flops without scan, such as {plain_flops[0]}")
+    on_chain = sorted(spare_flops & set(stitched))
+    if on_chain:
+        faults.append(f"{len(on_chain)} spare flops are on a chain, such as {on_chain[0]}")
     repeated = [name for name, count in stitched.items() if count > 1]
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")

@@ -40,6 +40,22 @@ $test_enable disconnect
 $test_enable connect $scan_net
 check_gate_test_enables clock_checks_test
 
+# move a spare gate's test enable onto a functional net
+set spare_gate [$block findInst spare_c00_gate_0]
+if {$spare_gate eq "NULL"} {
+    puts "clock_checks_test: FAIL: no spare gate spare_c00_gate_0"
+    exit 1
+}
+$spare_gate setDoNotTouch 0
+set spare_enable [$spare_gate findITerm SE]
+set tie_net [$spare_enable getNet]
+$spare_enable disconnect
+$spare_enable connect [[$memory_gate findITerm ENA] getNet]
+expect_failure "the test enable check on a spare gate" {check_gate_test_enables clock_checks_test}
+$spare_enable disconnect
+$spare_enable connect $tie_net
+check_gate_test_enables clock_checks_test
+
 # hang a register one stage higher
 set leaf [$block findInst clock_leaf_0]
 $leaf setDoNotTouch 0
@@ -53,4 +69,4 @@ foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
 $sink disconnect
 $sink connect [[$leaf findITerm A] getNet]
 expect_failure "the stage count" {check_clock_stages clock_checks_test $clock_stages}
-puts "clock_checks_test: PASS: both checks fail on a broken tree"
+puts "clock_checks_test: PASS: every check fails on a broken tree"
