@@ -49,6 +49,7 @@ if {$spare_gate eq "NULL"} {
 $spare_gate setDoNotTouch 0
 set spare_enable [$spare_gate findITerm SE]
 set tie_net [$spare_enable getNet]
+$tie_net setDoNotTouch 0
 $spare_enable disconnect
 $spare_enable connect [[$memory_gate findITerm ENA] getNet]
 expect_failure "the test enable check on a spare gate" {check_gate_test_enables clock_checks_test}
