@@ -297,3 +297,72 @@ fails.
      - the clock tree script's test enable check, which covers the memory gates and
        fails in the clock check test on a memory gate moved off ``scan_en``, and the
        scan flush
+
+Release 1.2 spare cells and held pins
+-------------------------------------
+
+Release 1.2 adds spare cells to the base layers and places the pins from the abstract of
+release 1.1 (see the specification, sections "Spare cells" and "Floorplan"). Findings S1
+to S5 were raised against the flow scripts of release 1.1 before the change was built.
+The held pins were checked in the same way and no fault was found, because every one of
+the 386 signal pins of that abstract is a single rectangle on a track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1. A spare clock gate stops the clock tree stage
+     - A spare ICGx1 with its output open. The clock tree script walks every ICG and
+       reads the net on its ``GCLK`` pin, so the stage stops on the missing net. The
+       test enable check would count the spare gates, whose ``SE`` is on the tie, as
+       gates off ``scan_en``, and the clock report walks the gates in the same way.
+     - high
+     - The clock tree stage, its checks and the clock report skip ``spare_*``. The test
+       enable check reports the spare gates on a line of their own and passes them only
+       with ``CLK``, ``ENA`` and ``SE`` on a tie cell.
+     - the clock tree stage and the clock report on route_21, and the clock check test
+       (``make clock_checks_test``), in which a spare gate with its ``SE`` moved to a
+       functional net fails the test enable check
+   * - S2. The scan stages would remove or rebuild the spares
+     - Spares created beside the taps. The scan swap would rebuild the spare flops as
+       scan flops on ``scan_en``, and the stitch's clean-up destroys every buffer and
+       tie cell whose output has no net, which includes every spare buffer.
+     - high
+     - The placement stage creates the spares after global placement, after the scan
+       swap, and both scan scripts skip ``spare_*``.
+     - the spare count by cluster and kind on the placed and routed layout of route_21
+       (``make check_floorplan check_layout``), which fails on a copy of the routed
+       layout with one cluster removed (``make check_floorplan_test``)
+   * - S3. An ``[[allow]]`` entry for the spares would fail the structure check
+     - The structure check reports constant outputs and unread inputs at ports, not at
+       cells, so tied inputs and open outputs give no finding, and an entry that
+       matches nothing fails.
+     - medium
+     - No entry. The specification says why the structure check sees nothing from the
+       spares.
+     - the sign-off's structure check on route_21
+   * - S4. A plain spare flop used by a change would leave full scan, unseen
+     - A register field added from a spare DFFHQNx1. It has no scan input or enable, so
+       it captures functional data in shift, and the chain checks counted only scan
+       flops. A scan flop has another footprint, so metal cannot mend it later.
+     - medium
+     - The spare flops are SDFHx1 with every input tied, and a used one is spliced into
+       the shortest chain. The floorplan check and the chain trace of the scan flush
+       count every flop outside ``spare_*`` as one that must be on a chain, and fail on
+       a flop without scan.
+     - the floorplan check test, in which a functional flop taken off its chain fails
+       the chain check, and the scan flush of route_21
+   * - S5. The cluster pitch and count disagreed by about two times
+     - About 26,500 um2 of rows at a pitch of 30 um gives about 30 clusters (0.5% of
+       the cell area), not 60 to 80, and the reach from the middle of a 30 um square is
+       15 um on M3 plus 15 um on M4.
+     - low
+     - Clusters on a 20 um lattice, 71 of them, with every register within about
+       20 um of Manhattan wire of a cluster.
+     - the derivation and cluster list in the specification, and the spare count by
+       cluster on route_21

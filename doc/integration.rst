@@ -83,13 +83,14 @@ and south edges from the die's west edge and along the west edge from its south 
      - ``scan_in[11:0]``
      - 0.780 to 122.124
 
-The pin placer orders the pins within their edge region by the cells they connect to, so
-the positions follow the netlist. Release 1.1 moved them from those of release 1.0
-(route_19): ``rst_n``, ``presetn`` and ``pclk`` by 20 to 26 um, the lower end of the APB
-group by 13 um, ``ing_data`` by up to 9.4 um, and ``fft_data`` and the ingress and
-emission control pins by up to 5.4 um. ``clk``, the
-edges, the layers and the supply pins did not move. Place each release from its own
-abstract.
+The pins of release 1.2 are those of release 1.1, in layer and rectangle. The flow
+places every pin from a table written from the abstract of release 1.1, and the
+floorplan check compares each pin of the placed and of the routed layout with that table,
+so an abstract of release 1.1 fits release 1.2 at its pins. Release 1.1 had moved the
+pins of release 1.0 (route_19), because its pin placer still ordered them by the cells
+they connect to: ``rst_n``, ``presetn`` and ``pclk`` by 20 to 26 um, the lower end of the
+APB group by 13 um, ``ing_data`` by up to 9.4 um, and ``fft_data`` and the ingress and
+emission control pins by up to 5.4 um.
 
 The north edge has 136 pins, the south edge 139 and the west edge 111. Every signal pin
 is 0.024 um by 0.084 um and touches the die edge. Neighbouring pins stand at least
@@ -595,6 +596,43 @@ both clocks driven from the tester clock.
 The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
 It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
 flush of route_20 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
+
+Spare cells
+-----------
+
+The base layers hold 71 clusters of spare cells for a late change made in metal and
+vias only. Each cluster has three inverters, two NAND2, two NOR2, an AOI22, an OAI22, an
+XOR2, an XNOR2, a BUFx2, two SDFHx1 scan flops, an ICGx1 and a TIELO cell, all RVT,
+placed FIRM in two rows. The tie cell holds every input of its cluster low and every
+output is open. ``views/pisces_rsb_spares.csv`` lists every spare cell with its master,
+place and orientation, and the specification (section "Spare cells") gives the cluster
+list. Both are generated from the final layout by ``make spare_list``. A cluster lies
+within about 20 um of Manhattan wire of any register.
+
+To use a gate, take its inputs off the ``spare_<cluster>_low`` net and connect them and
+its output to the changed nets. Keep the unused inputs on the tie.
+
+To use a spare flop as a register, do the following.
+
+1. Connect ``D`` and ``QN`` to the changed logic. The flop has only an inverted output.
+2. Connect ``CLK`` to the nearest leaf net of the right clock: a net that drives
+   registers of the same clock gate, or an ungated leaf (``clock_leaf_*_out``) for a
+   free-running register. Leaf nets drive at most 16 gated or 12 ungated registers, and
+   one more flop adds about 0.6 fF. Time the leaf's skew and slew again at SS, TT and FF
+   after the change.
+3. Connect ``SE`` to ``scan_en`` (any net of its buffer tree), then take the shortest
+   chain and splice the flop in: cut the net from one of its flops' ``QN`` to the next
+   flop's ``SI``, take it to the spare's ``SI``, and take the spare's ``QN`` to the next
+   flop's ``SI``. The chains stay within one flop of each other, and the chain's output
+   turns over, because the flop inverts. Update the test patterns and the chain table.
+4. Rename the flop out of ``spare_*``, which changes no mask. The floorplan check then
+   counts it as a flop that must be on a chain, and reports its cluster as one flop
+   short until the spare settings are changed with the layout.
+
+To use the spare clock gate, connect ``SE`` to ``scan_en``, ``CLK`` to the clock net at
+the level of the gate it copies, and ``ENA`` to the new enable. The clock check then
+counts it with the functional gates and fails if its test enable is anything other than
+``scan_en``.
 
 Coefficient memory abstract
 ---------------------------

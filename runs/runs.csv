@@ -39,3 +39,5 @@ gate_3,,cts,,,,,,56608,,,clusters of 24 within 50 um on BUFx8 and memory sectors
 gate_4,,cts,,,,,,56608,,,as gate_3 with sectors bounded to 50 um; arrivals 315.7 to 343.5 ps at placement, median 8 ps later than gate_2; stopped at placement; run from the working tree
 route_20,61ecad8,route,26.3,0.0,30.6,0,0,56608,64.5,79679,gate_5: gate copies of at most 16 within 40 um on BUFx6f with sectors of 12 within 50 um and memory sectors of 4; clock report SS insertion 340.2 ps skew 30.0 ps; clock network 8.7 mW and memories 3.0 mW at TT; TT logic leakage 58.7 to 52.1 uW after Vt recovery
 gate_6,,route,10.2,0.0,28.3,0,0,56608,,,clusters of 24 within 50 um on BUFx12f with the bounded sectors of route_20; clock report SS insertion/skew 355.3/41.1 ps (missed); clock network 7.5 mW at TT; run from the working tree
+spare_1,,route,15.9,0.0,26.1,0,0,56608,,,71 spare clusters placed FIRM before global placement; the logic settled differently around them and the tree took more SLVT; TT logic leakage 58.3 uW after Vt recovery (clock cells 35.2 uW) over 52.1 uW plus the spares' 0.15 uW; run from the working tree
+route_21,0e6205a,route,18.4,0.0,27.6,0,0,56608,64.7,80585,pins from the release 1.1 table; 71 spare clusters placed FIRM after global placement; clock report SS insertion 345.3 ps skew 25.1 ps; TT logic leakage 55.9 to 48.7 uW after Vt recovery (spares 0.15 uW); 64.4% utilization without the spares
