@@ -176,8 +176,16 @@ def main():
     if not drawn:
         fail("no clock tree nets drawn")
 
+    # mark the spare cells
+    spares = 0
+    for name, master, x, y in components:
+        if name.startswith("spare_"):
+            column, row = pixel(x / units, y / units)
+            pixels[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = (20, 150, 60)
+            spares += 1
+
     write_png(args.output, pixels)
-    print(f"floorplan_picture: {len(components)} components, {len(macros)} memories, {drawn} clock tree connections, {width} x {height} pixels in {args.output}")
+    print(f"floorplan_picture: {len(components)} components, {len(macros)} memories, {drawn} clock tree connections, {spares} spare cells, {width} x {height} pixels in {args.output}")
 
 
 if __name__ == "__main__":
