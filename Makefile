@@ -348,6 +348,20 @@ equiv: $(NETLIST)
 model:
 	scripts/run_models.sh
 
+# testbench at two lanes
+# The sign-off cannot take this build as an extra testbench (signoff/pending),
+# so this target builds it and runs every test with its default seed.
+BENCH_TWO := $(BUILD)/bench_two_lanes
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(run.lstrip('+') for run in json.load(open('design.json'))['bench']['plusargs']))")
+CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: bench_two_lanes
+bench_two_lanes:
+	@mkdir -p $(BENCH_TWO)
+	$(call run_stage,bench_two_lanes_build,$(VERILATE_CMD) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+		--top-module pisces_rsb_tb +define+RSB_LANES=2 $(RTL) macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv \
+		macros/fakeregfile_128x64.sv $(CELL_MODEL) model/rsb_model.sv tb/pisces_rsb_tb.sv -Mdir $(BENCH_TWO) -o pisces_rsb_tb)
+	scripts/run_bench.sh $(BENCH_TWO)/pisces_rsb_tb $(BENCH_TESTS)
+
 # continuous integration
 # The functional checks run beside the flow. The routed layout is then held to
 # the listed misses by the sign-off's own placement, macro, grid, routing,
@@ -377,6 +391,8 @@ ci:
 	$(MAKE) check_floorplan check_layout
 	@echo "ci: equivalence of the final netlist with the RTL"
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
+	@echo "ci: testbench at two lanes"
+	$(MAKE) bench_two_lanes
 	@echo "ci: every check passed"
 
 # full sign-off from a clean build, with the project's own checks
