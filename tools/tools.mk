@@ -23,3 +23,6 @@ GATE_SIM_CMD = env POPPY=$(POPPY) tools/gate_sim.sh
 # equivalence of a netlist with the RTL: the netlist, a work folder and the
 # RTL files follow
 EQUIV_RUN_CMD = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
+
+# testbench build: takes Verilator's options, writes a binary into its -Mdir
+VERILATE_CMD = $(POPPY) verilate
