@@ -10,18 +10,16 @@ short wires. What the block does at its ports and registers is given in the inte
 document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
-The figures in these notes belong to route_20, the layout of release 1.1, built by
-``make final gds views`` from the flow of commit 61ecad8. A clean checkout of commit
-84a2832 rebuilt the same layout, down to a GDS identical byte for byte, and ran the
-project's own checks and the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``,
-the record run), which ended in ``SIGNOFF PASS pisces_rsb: 30 passed``. Release 1.1 is
-commit 098c680: a clean checkout of it rebuilt the same GDS and ran the same target with
-the release bars, which ended in ``SIGNOFF PASS pisces_rsb: 31 passed; not applicable:
-frozen, antenna, levels`` with every recorded figure equal to the record run's. The sign-off
-also found the views in the repository equal to those of the rebuilt layout. Release 1.0
-(commit 5f627c3, layout route_19) differs in its pin positions, clock figures, leakage
-and power, and each table that changed says so where it matters. Each table names its
-run and the report that gave its figures.
+The figures in these notes belong to route_21, the layout of release 1.2, built by
+``make final gds views`` from the flow of commit 0e6205a. The whole sign-off with
+``--record`` ran on that build (the record run), and a clean checkout of the release
+commit cea8b99 rebuilt the same layout and ran the project's own checks and the
+whole sign-off with the release bars (``make signoff SIGNOFF_FLAGS=--release``, the
+release run), which ended in ``SIGNOFF PASS pisces_rsb: 31 passed; not applicable:
+frozen, antenna, levels``. Release 1.2 differs from release 1.1
+(commit 098c680, layout route_20) by its spare cells only, and has the same pins, so an
+abstract of either fits. Its clock, timing, leakage and port figures moved a little
+with the spares, and each table names its run and the report that gave its figures.
 
 Two instances
 -------------
@@ -43,7 +41,7 @@ Pins
 The pins are placed by edge as below. Positions are pin centres, measured along the north
 and south edges from the die's west edge and along the west edge from its south edge.
 
-.. list-table:: Signal pins (route_20, abstract)
+.. list-table:: Signal pins (route_21 and route_20, abstract)
    :header-rows: 1
 
    * - Edge and layer
@@ -130,15 +128,16 @@ Insertion is the latest rising arrival at a register or memory clock pin, counte
 the clock port, and skew is the spread of those arrivals. Both come from the late
 analysis without the OCV derate, with each port driven by the ``BUFx4_ASAP7_75t_R`` that
 the block's constraints assume. The early to late spread runs from the earliest arrival
-of the early analysis to the latest of the late one. In route_20, ``clk`` has 17,561
-such pins and ``pclk`` 138.
+of the early analysis to the latest of the late one. In route_21, ``clk`` has 17,561
+such pins and ``pclk`` 138. The spare flip-flops are not among them, because their clock
+pins are tied.
 
-route_20 is the layout in which each memory's clock is gated by its access, and each
-register cluster of a clock gate has its own copy of the gate with a leaf buffer below
-it, as the specification describes (Pisces-RSB specification, sections "Memory clocks"
+route_21 keeps the clock structure of route_20, in which each memory's clock is gated by
+its access, and each register cluster of a clock gate has its own copy of the gate with a
+leaf buffer below it, as the specification describes (Pisces-RSB specification, sections "Memory clocks"
 and "Clock tree").
 
-.. list-table:: Clock insertion and skew (route_20, clock report, scripts/report_clock.tcl)
+.. list-table:: Clock insertion and skew (route_21, clock report, scripts/report_clock.tcl)
    :header-rows: 1
 
    * - Clock
@@ -148,37 +147,37 @@ and "Clock tree").
      - Early to late spread (ps)
    * - ``clk``
      - SS
-     - 340.2
-     - 30.0
-     - 48.6
+     - 345.3
+     - 25.1
+     - 43.5
    * - ``clk``
      - TT
-     - 279.3
-     - 34.8
-     - 48.2
+     - 281.6
+     - 28.3
+     - 41.3
    * - ``clk``
      - FF
-     - 248.5
-     - 39.5
-     - 50.1
+     - 250.7
+     - 33.2
+     - 43.7
    * - ``pclk``
      - SS
-     - 167.8
+     - 172.6
      - 2.1
-     - 12.9
+     - 13.3
    * - ``pclk``
      - TT
-     - 124.3
-     - 2.1
-     - 9.7
+     - 129.1
+     - 3.1
+     - 10.6
    * - ``pclk``
      - FF
-     - 100.4
-     - 2.4
-     - 7.8
+     - 105.2
+     - 3.4
+     - 8.8
 
 The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew,
-and route_20 meets both. It sets none at TT or FF.
+and route_21 meets both. It sets none at TT or FF.
 
 The Liberty views give each clock pin's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, indexed by the transition at the pin. They count from an ideal
@@ -187,7 +186,7 @@ the report. The table gives them for a rising edge with a 20 ps transition, besi
 mean arrival at the block's registers that the functional SDC view states in its header.
 That mean carries the constraints' driver and OCV derate.
 
-.. list-table:: Clock pin insertion (route_20, Liberty views and functional SDC view)
+.. list-table:: Clock pin insertion (route_21, Liberty views and functional SDC view)
    :header-rows: 1
 
    * - Clock
@@ -197,41 +196,41 @@ That mean carries the constraints' driver and OCV derate.
      - Register mean, SDC header (ps)
    * - ``clk``
      - SS
-     - 288.3
-     - 331.0
-     - 309.8
+     - 291.1
+     - 331.2
+     - 316.1
    * - ``clk``
      - TT
-     - 229.3
-     - 273.8
-     - 248.0
+     - 232.5
+     - 271.2
+     - 252.1
    * - ``clk``
      - FF
-     - 197.2
-     - 244.3
-     - 215.8
+     - 200.1
+     - 241.0
+     - 218.7
    * - ``pclk``
      - SS
-     - 149.3
-     - 162.3
-     - 162.0
+     - 150.4
+     - 165.3
+     - 165.2
    * - ``pclk``
      - TT
-     - 112.9
-     - 122.5
-     - 120.4
+     - 114.6
+     - 125.1
+     - 123.2
    * - ``pclk``
      - FF
-     - 91.8
-     - 99.4
-     - 97.2
+     - 93.5
+     - 102.0
+     - 99.9
 
 Balance your clock tree to the Liberty figures at the transition that your tree delivers
 at each pin, the maximum for late and the minimum for early arrivals, as you would for
 any sink with that much insertion. The port budgets below count from the mean arrival at
 the block's registers, so the registers of the front end and the FFT engine must see
 their clock at about that time. In the Liberty view at SS, the ``clk`` pin presents
-2.8 fF and the ``pclk`` pin 2.5 fF.
+3.0 fF and the ``pclk`` pin 2.5 fF.
 
 Resets
 ------
@@ -306,7 +305,7 @@ The view check times the ports once with the SS and FF Liberty models in a top l
 once flat with the netlist and the parasitics of the same corner. The table gives the
 worst slack of each interface.
 
-.. list-table:: Port slack, flat and with the Liberty model (route_20, view check, scripts/check_views.py)
+.. list-table:: Port slack, flat and with the Liberty model (route_21, view check, scripts/check_views.py)
    :header-rows: 1
 
    * - Interface
@@ -315,30 +314,32 @@ worst slack of each interface.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - ingress
-     - 167.1
-     - 167.5
-     - 29.1
-     - 29.1
+     - 173.3
+     - 173.7
+     - 21.7
+     - 21.9
    * - emission
-     - 160.8
-     - 162.3
-     - 57.2
-     - 57.2
+     - 143.2
+     - 143.4
+     - 55.4
+     - 55.5
    * - ``fft_ready``
-     - 27.8
-     - 28.1
-     - 29.6
-     - 30.0
+     - 18.4
+     - 18.7
+     - 23.1
+     - 23.5
    * - APB
-     - 5,007.8
-     - 5,007.6
-     - 9.7
-     - 9.8
+     - 5,007.1
+     - 5,006.9
+     - 9.9
+     - 10.0
 
-The model agrees with the flat timing within 1.5 ps at every port slack that the check
-compares, and the check passes all 21 of its items. At SS the model gives ``fft_ready``
-78.7 ps of hold and the flat timing 78.6 ps, which agree within 0.1 ps against the
-check's limit of 5 ps.
+The model agrees with the flat timing within 0.4 ps at every port slack in the table,
+and the check passes all 21 of its items. At SS the model gives ``fft_ready`` 78.8 ps of
+hold and the flat timing 82.6 ps, 3.7 ps apart against the check's limit of 5 ps. The
+spare cells moved some port logic in the row bands. Against route_20 the emission
+outputs lost 17.6 ps and ``fft_ready`` 9.4 ps of setup slack at SS, and the ingress
+inputs 7.4 ps of hold slack at FF. Every port keeps its budget.
 
 This item failed on route_19. There the model gave a rising ``fft_ready`` 14.3 ps more
 hold constraint than the timer at SS, so the model's hold slack of 67.0 ps at SS lay
@@ -349,7 +350,7 @@ the same netlist, parasitics and constraints with both pins driven without slew 
 compares the worst hold constraint of each input edge with the first entry of the
 model's table.
 
-.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_20, model hold probe, scripts/model_hold_probe.py)
+.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_21, model hold probe, scripts/model_hold_probe.py)
    :header-rows: 1
 
    * - Corner
@@ -358,27 +359,27 @@ model's table.
      - Falling input, model (ps)
      - Falling input, timer (ps)
    * - SS
-     - 198.04
-     - 197.40
-     - 188.66
-     - 181.70
+     - 195.18
+     - 195.13
+     - 203.50
+     - 199.08
    * - TT
-     - 173.35
-     - 173.00
-     - 167.99
-     - 165.12
+     - 176.64
+     - 176.59
+     - 179.01
+     - 175.64
    * - FF
-     - 159.96
-     - 159.91
-     - 160.42
-     - 160.48
+     - 170.23
+     - 170.33
+     - 168.47
+     - 168.38
 
-On route_20 the model's hold constraint for a rising ``fft_ready`` agrees with the
-timer's within 0.64 ps at every corner, and the view check passes on this item. The
-falling input reads 6.96 ps more in the model than in the timer at SS and 2.87 ps more
-at TT, and the two agree within 0.06 ps at FF. In both the model and the timer the rising
-input has the larger constraint at SS and TT, so the falling input's difference does not
-reach the worst hold slack that the check compares.
+On route_21 the model's hold constraint for a rising ``fft_ready`` agrees with the
+timer's within 0.10 ps at every corner. The falling input reads 4.42 ps more in the model
+than in the timer at SS and 3.37 ps more at TT, and the two agree within 0.09 ps at FF.
+At SS and TT the falling input now has the larger constraint in both the model and the
+timer, so the falling edge's difference reaches the worst hold slack that the view check
+compares. That is the 3.7 ps at SS above, within the check's limit of 5 ps.
 
 The cause inside the timing model writer was not found. The writer can therefore still
 give an input edge as much as 14.3 ps more hold constraint than the timer on another
@@ -394,9 +395,9 @@ no combinational path from an input to an output.
 The sign-off times the block flat in both modes at each corner, with the 5% OCV derate
 and the clock uncertainties of the constraints. The table gives the worst setup and hold
 slack of each mode and corner. Paths that end at an output port are reported apart, and
-they keep at least 49.2 ps of setup and 52.1 ps of hold in both modes.
+they keep at least 63.8 ps of setup and 53.7 ps of hold in both modes.
 
-.. list-table:: Worst slack (route_20, record run at commit 84a2832)
+.. list-table:: Worst slack (route_21, record run at commit bcff6b7)
    :header-rows: 1
 
    * - Mode
@@ -405,28 +406,28 @@ they keep at least 49.2 ps of setup and 52.1 ps of hold in both modes.
      - Hold (ps)
    * - functional
      - SS
-     - 24.9
-     - 32.3
+     - 12.8
+     - 28.1
    * - functional
      - TT
-     - 123.8
-     - 18.1
+     - 121.8
+     - 17.7
    * - functional
      - FF
-     - 174.4
-     - 9.6
+     - 174.2
+     - 9.0
    * - scan shift
      - SS
-     - 222.5
-     - 32.3
+     - 232.2
+     - 28.1
    * - scan shift
      - TT
-     - 370.9
-     - 18.1
+     - 382.1
+     - 17.7
    * - scan shift
      - FF
-     - 457.1
-     - 9.6
+     - 465.9
+     - 9.0
 
 Because the port budgets count from the mean clock arrival at the port registers, the
 sign-off also measures the port register skew, which is the largest distance of any
@@ -435,7 +436,7 @@ such register's clock arrival from that mean. ``clk`` has 303 port registers and
 functional mode and 500 ps for ``pclk`` and for both clocks in scan shift. The scan
 shift mode gives the same skews as the functional mode.
 
-.. list-table:: Port register skew, functional mode (route_20, record run at commit 84a2832)
+.. list-table:: Port register skew, functional mode (route_21, record run at commit bcff6b7)
    :header-rows: 1
 
    * - Clock
@@ -444,27 +445,27 @@ shift mode gives the same skews as the functional mode.
      - Limit (ps)
    * - ``clk``
      - SS
-     - 7.1
+     - 7.0
      - 37.0
    * - ``clk``
      - TT
-     - 10.6
+     - 12.3
      - 37.0
    * - ``clk``
      - FF
-     - 15.0
+     - 16.2
      - 37.0
    * - ``pclk``
      - SS
-     - 0.4
+     - 1.0
      - 500
    * - ``pclk``
      - TT
-     - 0.8
+     - 1.2
      - 500
    * - ``pclk``
      - FF
-     - 0.8
+     - 1.2
      - 500
 
 Interrupt
@@ -480,55 +481,59 @@ Power
 
 The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and ``VSS``
 48, each 1.6 um wide, running north to south from 2.151 um to 120.969 um above the die's
-south edge (route_20 and route_19, abstract). Straps of one net stand 10 um apart, and the two nets
+south edge (route_21, route_20 and route_19, abstract). Straps of one net stand 10 um apart, and the two nets
 alternate every 5 um.
 
 The kit's memory models give leakage and power at the typical corner only, so every
 figure that includes the memories is an estimate.
 
-.. list-table:: Leakage at TT after the Vt recovery (route_20, Vt recovery stage)
+.. list-table:: Leakage at TT after the Vt recovery (route_21, Vt recovery stage)
    :header-rows: 1
 
    * - Group
      - Leakage (uW)
    * - sequential cells
-     - 9.3
+     - 9.2
    * - combinational cells
-     - 13.7
+     - 13.9
    * - clock network
-     - 29.1
+     - 25.6
    * - logic cells in all
-     - 52.1
+     - 48.7
+   * - of which spare cells
+     - 0.15
    * - memories (estimate)
      - 2,449.1
    * - block (estimate)
-     - 2,501.2
+     - 2,497.8
 
-The clock report of route_20 gives the same 29.1 uW at TT for the 3,349 cells of the
-clock network.
+The clock report of route_21 gives the same 25.6 uW at TT for the 3,351 cells of the
+clock network. The spare cells count among the sequential and combinational cells.
 
 The sign-off's power check computes the power at TT from the activity of the bench's
-workload run at 1.35 GHz, without glitches. For route_20 the check was run alone on the
-layout's build. The memories' power is only what their typical Liberty views and the
+workload run at 1.35 GHz, without glitches. For route_21 the figures are those of the
+record run. The memories' power is only what their typical Liberty views and the
 sign-off configuration's full-load figures state, so every figure that includes it is an
 estimate. The parts are summed from the power of each instance, and the clock network is
 every cell that the clock report lists.
 
-.. list-table:: Power on the workload at TT (route_20, power check on its build, scripts/power_by_part.py)
+.. list-table:: Power on the workload at TT (route_21, power check of the record run, scripts/power_by_part.py)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - block (estimate)
-     - 85.6
+     - 85.5
    * - memories (estimate)
      - 71.5, or 84% of the block
-   * - clock network, 3,349 cells
+   * - clock network, 3,351 cells
      - 8.7
    * - registers and latches
      - 3.8
    * - other logic
-     - 1.6
+     - 1.5
+   * - spare cells, 1,136
+     - below 0.05
 
 Of the memories' 71.5 mW, their views give 3.0 mW on the workload. The other 68.5 mW
 are the full-load figures of the sign-off configuration, 4.0 mW for each sample bank and
@@ -541,7 +546,7 @@ drop of the chip grid up to those pins adds to the block's own. If your chip hol
 static drop from its supply to the block's cells within the same 3%, the chip grid may
 take only what the block leaves.
 
-.. list-table:: Static IR drop at TT (route_20, record run at commit 84a2832)
+.. list-table:: Static IR drop at TT (route_21, record run at commit bcff6b7)
    :header-rows: 1
 
    * - Rail
@@ -550,22 +555,22 @@ take only what the block leaves.
      - Worst cell and position (um)
      - Left to the chip grid within 3% (mV)
    * - ``VDD``
-     - 1.18
-     - 8.3
-     - ``clock_sector_113`` at (269.19, 117.99)
-     - 12.7
+     - 1.22
+     - 8.5
+     - ``clock_sector_32`` at (188.406, 16.47)
+     - 12.5
    * - ``VSS``
      - 0.82
-     - 5.8
-     - ``clock_sector_51`` at (208.602, 79.38)
-     - 15.2
+     - 5.7
+     - ``_079487_`` at (206.415, 86.94)
+     - 15.3
 
 Every figure in this table is an estimate, because it rests on the memories' power.
-The worst drop on ``VDD`` lies in the row band above the centre, at a sector buffer of
-the clock tree among the ingress logic. M5 straps cross the row rails every 5.4 um over
-the whole core. Release 1.0 (route_19) dropped 2.17% on ``VDD`` and 1.57% on ``VSS``,
-where branch buffers that toggled in every cycle stood. route_18, with M5 straps every
-10.8 um, failed the sign-off with 3.79% on ``VDD`` in the same band.
+The worst drop on ``VDD`` lies in the row band below the centre, at a sector buffer of
+the clock tree. M5 straps cross the row rails every 5.4 um over the whole core. Release
+1.1 (route_20) dropped 1.18% on ``VDD`` and 0.82% on ``VSS``, and release 1.0
+(route_19) 2.17% and 1.57%, where branch buffers that toggled in every cycle stood.
+route_18, with M5 straps every 10.8 um, failed the sign-off with 3.79% on ``VDD``.
 
 Scan
 ----
@@ -573,8 +578,9 @@ Scan
 The block has 12 scan chains with ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Hold ``scan_en`` low in functional mode, where it is the shift enable and the test enable
 of every clock gate. The chains are stitched after placement, and they hold 17,680 flops.
+The 142 spare flops are on no chain until a change uses them (section "Spare cells").
 
-.. list-table:: Scan chains (route_20, scan flush of the record run at commit 84a2832, scripts/scan_flush.sh)
+.. list-table:: Scan chains (route_21, scan flush of the release run, scripts/scan_flush.sh)
    :header-rows: 1
 
    * - Chains
@@ -590,12 +596,12 @@ of every clock gate. The chains are stitched after placement, and they hold 17,6
 Chain 0 is the only chain that passes through the ``pclk`` domain, and it has a lockup
 latch at each crossing. ``scan_lockup_0_210`` is clocked from ``clk`` and passes the
 chain into the APB registers, and ``scan_lockup_0_348`` is clocked from ``pclk`` and
-passes it back (route_20, netlist). You can therefore shift all 12 chains at once with
+passes it back (route_21, netlist). You can therefore shift all 12 chains at once with
 both clocks driven from the tester clock.
 
 The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
 It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
-flush of route_20 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
+flush of route_21 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
 
 Spare cells
 -----------
@@ -615,9 +621,9 @@ its output to the changed nets. Keep the unused inputs on the tie.
 To use a spare flop as a register, do the following.
 
 1. Connect ``D`` and ``QN`` to the changed logic. The flop has only an inverted output.
-2. Connect ``CLK`` to the nearest leaf net of the right clock: a net that drives
-   registers of the same clock gate, or an ungated leaf (``clock_leaf_*_out``) for a
-   free-running register. Leaf nets drive at most 16 gated or 12 ungated registers, and
+2. Connect ``CLK`` to the nearest leaf net of the right clock: a gated leaf
+   (``clock_gated_leaf_*_out``) that drives registers of the same clock gate, or an
+   ungated leaf (``clock_leaf_*_out``) for a free-running register. Leaf nets drive at most 16 gated or 12 ungated registers, and
    one more flop adds about 0.6 fF. Time the leaf's skew and slew again at SS, TT and FF
    after the change.
 3. Connect ``SE`` to ``scan_en`` (any net of its buffer tree), then take the shortest
