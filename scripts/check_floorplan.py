@@ -15,6 +15,7 @@ LATCH_MASTER = re.compile(r"^(DLL|DHL)")
 CLOCK_GATE_MASTER = re.compile(r"^ICG")
 SPARE_NAME = re.compile(r"spare_(c\d+)_(\w+)")
 PIN_TABLE_HEADER = ["pin", "layer", "x0", "y0", "x1", "y1"]
+ECO_TABLE_HEADER = ["instance", "master", "function", "inputs", "output", "clock_leaf", "chain", "position"]
 
 # DEF orientation as the matrix (a, b, c, d) taking (x, y) to (a x + b y, c x + d y)
 ORIENTATIONS = {
@@ -370,6 +371,60 @@ def read_pin_table(path, scale):
     return table
 
 
+def read_eco_table(path):
+    """The cells of a metal-only ECO by instance: master, listed nets by pin, and a flop's leaf, chain and position.
+
+    The table has the header instance,master,function,inputs,output,clock_leaf,
+    chain,position; lines starting with # are comments. Inputs and output are
+    space-separated PIN=NET items, and clock_leaf, chain and position are
+    filled for flops only.
+    """
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise CheckError(f"cannot read the ECO table {path}: {error}")
+    table, header = {}, None
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in next(csv.reader([line]))]
+        if header is None:
+            if fields != ECO_TABLE_HEADER:
+                raise CheckError(f"{path}:{number}: expected the header {','.join(ECO_TABLE_HEADER)}")
+            header = fields
+            continue
+        if len(fields) != len(ECO_TABLE_HEADER):
+            raise CheckError(f"{path}:{number}: {len(fields)} fields, expected {len(ECO_TABLE_HEADER)}")
+        row = dict(zip(ECO_TABLE_HEADER, fields))
+        name = unescape(row["instance"])
+        if not name or not row["master"]:
+            raise CheckError(f"{path}:{number}: no instance or no master")
+        if name in table:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        pins = {}
+        for column in ("inputs", "output"):
+            for item in row[column].split():
+                pin, equals, net = item.partition("=")
+                if not equals or not pin or not net:
+                    raise CheckError(f"{path}:{number}: cannot read '{item}' in the {column} of {name}, expected PIN=NET")
+                if pin in pins:
+                    raise CheckError(f"{path}:{number}: {name} lists the pin {pin} twice")
+                pins[pin] = (column, unescape(net))
+        flop_fields = [row["clock_leaf"], row["chain"], row["position"]]
+        chain = position = None
+        if any(flop_fields) and not all(flop_fields):
+            raise CheckError(f"{path}:{number}: {name} fills only some of clock_leaf, chain and position")
+        if all(flop_fields):
+            if not row["chain"].isdigit() or not row["position"].isdigit():
+                raise CheckError(f"{path}:{number}: the chain and position of {name} are not whole numbers")
+            chain, position = int(row["chain"]), int(row["position"])
+        table[name] = {"line": number, "master": row["master"], "pins": pins,
+                       "clock_leaf": unescape(row["clock_leaf"]) or None, "chain": chain, "position": position}
+    if header is None:
+        raise CheckError(f"{path} has no header line")
+    return table
+
+
 def pin_shape(name, pin):
     """The pin's one rectangle on the die, or None and what it has instead."""
     if pin["other_shapes"] or len(pin["shapes"]) != 1 or len(pin["origins"]) != 1:
@@ -455,7 +510,8 @@ def cluster_centre(members, layout, masters):
     return centre, max(math.dist(point, centre) for point in centres)
 
 
-def check_spares(report, layout, masters, pins_of, settings):
+def check_spares(report, layout, masters, pins_of, settings, eco=None):
+    """Cluster count, kinds and span, and every spare held on its tie, except those the ECO table lists."""
     plan = spare_plan(settings)
     expected = int(number(settings, "spare_cluster_count"))
     pitch = number(settings, "spare_pitch")
@@ -504,6 +560,13 @@ def check_spares(report, layout, masters, pins_of, settings):
                 raise CheckError(f"no LEF gives the size of {master} ({name})")
             for pin, direction in sorted(masters[master]["pins"].items()):
                 net = pins_of[name].get(pin)
+                if eco is not None and name in eco:
+                    # A listed spare is a functional cell: its inputs may
+                    # leave the tie and its outputs may drive. Inputs it keeps
+                    # on the tie are held.
+                    if direction == "INPUT" and low is not None and net == low:
+                        held.add((name, pin))
+                    continue
                 if direction == "INPUT" and (low is None or net != low):
                     faults.append(f"{name} {pin} on {net or 'no net'}, not the tie")
                 elif direction == "INPUT":
@@ -529,11 +592,72 @@ def check_spares(report, layout, masters, pins_of, settings):
     cells = sum(len(members) for members in clusters.values())
     detail = (f"{len(clusters)} clusters of {len(plan) - 1} cells and a tie ({cells} cells), {expected} expected, "
               f"span at most {span:.2f} um" + (f" ({widest})" if widest else ""))
+    if eco is not None:
+        listed = sum(1 for members in clusters.values() for name in members.values() if name in eco)
+        detail += f", {listed} of them listed in the ECO table and not held"
     if faults:
         detail += f"; {len(faults)} faults: {'; '.join(faults[:4])}"
     report.check("spare cells", not faults, detail)
     if kinds:
         report.note("spare masters", ", ".join(f"{stem} {count}" for stem, count in sorted(kinds.items())))
+
+
+def check_eco_cells(report, layout, masters, pins_of, settings, eco, path):
+    """Every listed cell is a spare of the plan with the listed master, and its pins are on the listed nets.
+
+    A pin that the table does not list stays as a spare's: an input on the
+    cluster's tie and an output open. A flop's clock pin is on its listed
+    clock leaf, and only flops fill clock_leaf, chain and position.
+    """
+    plan = spare_plan(settings)
+    tie_outputs = [pin for pin, direction in masters[plan["tie"]]["pins"].items() if direction == "OUTPUT"]
+    clusters, _ = spare_clusters(layout, plan)
+    faults, flops = [], 0
+    for name, row in sorted(eco.items(), key=lambda item: item[1]["line"]):
+        cell = layout["cells"].get(name)
+        if cell is None:
+            faults.append(f"{name} is no component of the layout")
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match or clusters.get(match.group(1), {}).get(match.group(2)) != name:
+            faults.append(f"{name} is no spare cell")
+            continue
+        if match.group(2) == "tie":
+            faults.append(f"{name} is its cluster's tie cell")
+            continue
+        master = cell["master"]
+        if master != row["master"]:
+            faults.append(f"{name} is {master}, not {row['master']} as listed")
+            continue
+        pins = masters[master]["pins"]
+        listed = {pin: net for pin, (_, net) in row["pins"].items()}
+        for pin, (column, _) in sorted(row["pins"].items()):
+            wanted = "OUTPUT" if column == "output" else "INPUT"
+            if pins.get(pin) != wanted:
+                faults.append(f"{name} has no {wanted.lower()} {pin}, listed in its {column}")
+        if flop_kind(master, masters):
+            flops += 1
+            if row["chain"] is None:
+                faults.append(f"{name} is a flop without clock leaf, chain and position")
+            elif listed.setdefault("CLK", row["clock_leaf"]) != row["clock_leaf"]:
+                faults.append(f"{name} lists CLK={listed['CLK']} and the clock leaf {row['clock_leaf']}")
+        elif row["chain"] is not None:
+            faults.append(f"{name} is no flop but has a clock leaf, chain and position")
+        tie = clusters[match.group(1)].get("tie")
+        low = pins_of[tie].get(tie_outputs[0]) if tie and len(tie_outputs) == 1 else None
+        for pin, direction in sorted(pins.items()):
+            net = pins_of[name].get(pin)
+            if pin in listed:
+                if net != listed[pin]:
+                    faults.append(f"{name} {pin} on {net or 'no net'}, listed on {listed[pin]}")
+            elif direction == "INPUT" and (low is None or net != low):
+                faults.append(f"{name} {pin} on {net or 'no net'}, neither listed nor on the tie")
+            elif direction == "OUTPUT" and net is not None:
+                faults.append(f"{name} {pin} drives {net}, which the table does not list")
+    detail = f"{len(eco)} cells listed in {path}, {flops} of them flops"
+    if faults:
+        detail += f"; {len(faults)} faults: {'; '.join(faults[:4])}"
+    report.check("eco cells", not faults, detail)
 
 
 def check_routing(report, layout):
@@ -569,8 +693,9 @@ def flop_kind(master, masters):
     return "scan" if "SI" in pins else "plain"
 
 
-def check_chains(report, layout, masters, pins_of, chain_count):
+def check_chains(report, layout, masters, pins_of, chain_count, eco=None):
     cells, nets = layout["cells"], layout["nets"]
+    listed = eco if eco is not None else {}
     kinds = {master: flop_kind(master, masters) for master in {cell["master"] for cell in cells.values()}}
 
     def direction(inst, pin):
@@ -617,9 +742,10 @@ def check_chains(report, layout, masters, pins_of, chain_count):
     lengths, faults = [], []
     flops_of = {"scan": set(), "plain": set()}
     for name, cell in cells.items():
-        if kinds[cell["master"]] and not name.startswith("spare_"):
+        if kinds[cell["master"]] and (not name.startswith("spare_") or name in listed):
             flops_of[kinds[cell["master"]]].add(name)
     visited = set()
+    places = {}
     for chain in range(chain_count):
         port = f"scan_in[{chain}]"
         if port not in layout["pins"]:
@@ -652,6 +778,7 @@ def check_chains(report, layout, masters, pins_of, chain_count):
             clock, lockup, last_flop = target_clock, None, target
             flops += 1
             visited.add(target)
+            places[target] = (chain, flops)
             links = next_links(pins_of[target]["QN"]) if pins_of[target].get("QN") else []
         if end is not None and end != f"scan_out[{chain}]":
             faults.append(f"chain {chain} ends on {end}")
@@ -662,9 +789,14 @@ def check_chains(report, layout, masters, pins_of, chain_count):
     # hold every flop outside the spares on a chain and keep the spares off
     missing = sorted((flops_of["scan"] | flops_of["plain"]) - visited)
     plain = sorted(flops_of["plain"])
-    spares = sorted(name for name in visited if name.startswith("spare_"))
+    spares = sorted(name for name in visited if name.startswith("spare_") and name not in listed)
     if missing:
         faults.append(f"off every chain: {', '.join(missing[:3])}")
+    listed_flops = sorted((name for name in listed if name in cells and kinds[cells[name]["master"]]),
+                          key=lambda name: listed[name]["line"])
+    wrong_chain = [f"{name} on chain {places[name][0]}, listed on chain {listed[name]['chain']}"
+                   for name in listed_flops if name in places and places[name][0] != listed[name]["chain"]]
+    faults += wrong_chain
     if plain:
         faults.append(f"plain flops: {', '.join(plain[:3])}")
     if spares:
@@ -674,8 +806,25 @@ def check_chains(report, layout, masters, pins_of, chain_count):
     else:
         detail = "no chain found"
     detail += f", {len(missing)} flops on no chain, {len(plain)} plain flops, {len(spares)} spare flops on a chain"
+    if eco is not None:
+        detail += (f", {sum(1 for name in listed_flops if name in places)} of {len(listed_flops)} listed spare flops "
+                   f"on a chain, {len(wrong_chain)} on another chain than listed")
+    # hold each listed flop to its place
+    # A table position counts the flops ahead of it on its chain, so the
+    # first flop after scan_in has position 0.
+    if eco is not None:
+        misplaced = [name for name in listed_flops
+                     if name in places and places[name][1] - 1 != listed[name]["position"]]
+        if misplaced:
+            faults.append(f"listed flops at another position: {', '.join(misplaced[:3])}")
+        detail += f", {len(misplaced)} at another position than listed"
     balanced = len(lengths) == chain_count and lengths and max(lengths) - min(lengths) <= 1
     report.check("scan chains", bool(balanced) and not faults, detail + ("" if not faults else "; " + "; ".join(faults[:4])))
+    if eco is not None and listed_flops:
+        report.note("eco flop places", "; ".join(
+            f"{name} chain {places[name][0]} flop {places[name][1]} from scan_in (listed chain {listed[name]['chain']} "
+            f"position {listed[name]['position']})" if name in places else f"{name} on no chain"
+            for name in listed_flops))
 
 
 def read_masters(settings, extra_lefs):
@@ -702,6 +851,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF, or the routed one with --routed")
     parser.add_argument("--settings", required=True, help="flow settings (flow/settings.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond those of the settings; repeat for each")
+    parser.add_argument("--eco-table", help="table of the spare cells a metal-only ECO uses (eco/<name>/cells.csv); "
+                        "without it every spare is held as a spare")
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--frozen", action="store_true", help="hold utilization to its target, once the outline is frozen")
     mode.add_argument("--routed", action="store_true", help="the DEF is routed: report utilization only and check the wires")
@@ -722,6 +873,11 @@ def main():
         table = read_pin_table(pin_table, layout["scale"])
         pins_of = connections(layout)
         print(f"check_floorplan: {len(layout['cells'])} components, {len(layout['nets'])} nets, {len(layout['pins'])} signal pins")
+        eco = None
+        if args.eco_table is not None:
+            eco = read_eco_table(args.eco_table)
+            listed_flops = sum(1 for row in eco.values() if row["chain"] is not None)
+            print(f"check_floorplan: ECO table {args.eco_table}: {len(eco)} cells, {listed_flops} of them with a chain")
 
         # The utilization target holds the placed layout. The routed one
         # adds clock and repair buffers, so its figure is reported only.
@@ -733,8 +889,10 @@ def main():
         check_layers(report, layout, settings)
         if args.routed:
             check_routing(report, layout)
-        check_spares(report, layout, masters, pins_of, settings)
-        check_chains(report, layout, masters, pins_of, int(number(settings, "scan_chain_count")))
+        check_spares(report, layout, masters, pins_of, settings, eco)
+        if eco is not None:
+            check_eco_cells(report, layout, masters, pins_of, settings, eco, args.eco_table)
+        check_chains(report, layout, masters, pins_of, int(number(settings, "scan_chain_count")), eco)
     except CheckError as error:
         print(f"check_floorplan: ERROR: {error}", file=sys.stderr)
         return 2

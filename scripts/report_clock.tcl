@@ -33,6 +33,20 @@ if {[catch {read_def $def_file} message]} {
     fail "cannot read $def_file: $message"
 }
 
+# read the ECO table
+# ECO_TABLE, when set, names the table of the spare cells that a metal-only
+# ECO uses (eco/<name>/cells.csv). Its spare flops are clk sinks like any
+# other register, and the report fails unless each is one and no unlisted
+# spare flop is. Without it the report is that of release 1.2.
+set eco_given [expr {[info exists ::env(ECO_TABLE)] && $::env(ECO_TABLE) ne ""}]
+set eco_cells {}
+if {$eco_given} {
+    source flow/clock_checks.tcl
+    if {[catch {eco_table_cells} eco_cells]} {
+        fail $eco_cells
+    }
+}
+
 # time one corner with propagated clocks
 # One corner a session, so that every pin property is that corner's.
 read_corners [string toupper $corner]
@@ -102,6 +116,37 @@ foreach clock {clk pclk} {
     set skew [expr {$latest - $earliest}]
     puts [format "report_clock: %s: %-4s insertion %6.1f ps, skew %6.1f ps over %d sinks (earliest %s, latest %s); early to late spread %.1f ps" \
         $corner $clock $latest $skew [llength $late] $earliest_pin $latest_pin [expr {$latest - $earliest_early}]]
+    if {$eco_given && $clock eq "clk"} {
+        set sink_names {}
+        foreach entry $late {
+            dict set sink_names [lindex $entry 1] 1
+        }
+        set listed 0
+        set eco_faults {}
+        dict for {name row} $eco_cells {
+            if {[dict get $row clock_leaf] eq "" && ![regexp {^(DFF|DFH|SDF|ASYNC_DFF)} [dict get $row master]]} {
+                continue
+            }
+            incr listed
+            if {![dict exists $sink_names "$name/CLK"]} {
+                lappend eco_faults "$name/CLK"
+            }
+        }
+        set unlisted {}
+        dict for {pin_name _} $sink_names {
+            if {[string match spare_* $pin_name] && ![dict exists $eco_cells [lindex [split $pin_name /] 0]]} {
+                lappend unlisted $pin_name
+            }
+        }
+        puts [format "report_clock: %s: clk sinks include %d of the %d spare flops listed in %s, and %d unlisted spare flops" \
+            $corner [expr {$listed - [llength $eco_faults]}] $listed $::env(ECO_TABLE) [llength $unlisted]]
+        if {[llength $eco_faults]} {
+            lappend failures "[llength $eco_faults] listed spare flops are no clk sinks, for example [join [lrange $eco_faults 0 2] {, }]"
+        }
+        if {[llength $unlisted]} {
+            lappend failures "[llength $unlisted] unlisted spare flops are clk sinks, for example [join [lrange $unlisted 0 2] {, }]"
+        }
+    }
     if {$clock eq "clk" && $corner eq "ss"} {
         if {$skew > $skew_limit} {
             lappend failures [format "clk skew %.1f ps at SS is over %.0f ps" $skew $skew_limit]
@@ -206,7 +251,7 @@ puts [format "report_clock: %s: leakage %.1f uW in the clock network's cells, %.
 read_sdc constraints/func.sdc
 set memory_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || ([string match spare_* [$inst getName]] && ![dict exists $eco_cells [$inst getName]])} {
         continue
     }
     set memory ""

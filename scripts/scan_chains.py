@@ -2,9 +2,13 @@
 # Scan chain trace
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import CheckError, read_eco_table  # noqa: E402
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -219,7 +223,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=12)
     parser.add_argument("--output", required=True, help="chain table for the testbench")
+    parser.add_argument("--eco-table", help="table of the spare cells a metal-only ECO uses (eco/<name>/cells.csv); "
+                        "its spare flops are scan flops like any other")
     args = parser.parse_args()
+    eco = None
+    if args.eco_table is not None:
+        try:
+            eco = read_eco_table(args.eco_table)
+        except CheckError as error:
+            print(f"scan chains: ERROR: {error}", flush=True)
+            return 2
 
     # read the netlist
     print(f"scan chains: reading {args.netlist}", flush=True)
@@ -228,19 +241,39 @@ def main():
     # flop must be a scan flop on exactly one chain.
     flops = {name: master for name, (master, _) in instances.items() if FLOP.match(master)}
     spare_flops = {name for name in flops if name.lstrip("\\").startswith(SPARE)}
+    # The spare flops that a metal-only ECO's table lists are registers now,
+    # and the unlisted ones still wait.
+    eco_faults = []
+    listed_flops = []
+    if eco is not None:
+        for name, row in sorted(eco.items(), key=lambda item: item[1]["line"]):
+            if name not in instances:
+                eco_faults.append(f"{name}, listed in the ECO table, is not in the netlist")
+            elif instances[name][0] != row["master"]:
+                eco_faults.append(f"{name} is {instances[name][0]}, not {row['master']} as listed")
+            elif name in flops:
+                listed_flops.append(name)
+                if row["chain"] is None:
+                    eco_faults.append(f"{name} is a flop listed without a chain")
+        spare_flops -= set(listed_flops)
     scan_flops = {name for name, master in flops.items() if SCAN_FLOP.match(master) and name not in spare_flops}
     plain_flops = sorted(name for name, master in flops.items() if not SCAN_FLOP.match(master) and name not in spare_flops)
     print(f"scan chains: {len(instances)} instances, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops", flush=True)
+    if eco is not None:
+        print(f"scan chains: ECO table {args.eco_table}: {len(eco)} cells, {len(listed_flops)} spare flops among them "
+              f"counted as scan flops, {len(spare_flops)} unlisted spare flops held off the chains", flush=True)
     chains = Chains(instances, assigns, outputs)
 
     # trace every chain
     faults = []
     rows = []
     stitched = defaultdict(int)
+    places = {}
     for chain in range(args.chains):
         flops, latches, inversions, end, fault = chains.trace(chain)
-        for name in flops:
+        for position, name in enumerate(flops, 1):
             stitched[name] += 1
+            places.setdefault(name, (chain, position))
         if fault:
             faults.append(f"chain {chain}: {fault} after {len(flops)} flops")
             print(f"scan chains: chain {chain} broken after {len(flops)} flops: {fault}", flush=True)
@@ -273,6 +306,22 @@ def main():
     lengths = [row[1] for row in rows]
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chains differ by {max(lengths) - min(lengths)} flops")
+
+    # place the listed spare flops
+    # The table's positions are printed beside the traced ones and not judged,
+    # since the table does not fix where it counts from.
+    if eco is not None:
+        for name in listed_flops:
+            row = eco[name]
+            if name not in places:
+                print(f"scan chains: ECO flop {name} on no chain (listed chain {row['chain']} position {row['position']})", flush=True)
+                continue
+            chain, position = places[name]
+            print(f"scan chains: ECO flop {name} on chain {chain}, flop {position} from scan_in "
+                  f"(listed chain {row['chain']} position {row['position']})", flush=True)
+            if row["chain"] is not None and chain != row["chain"]:
+                eco_faults.append(f"{name} is on chain {chain}, listed on chain {row['chain']}")
+        faults += eco_faults
 
     # write the table for the testbench
     with open(args.output, "w") as handle:

@@ -17,9 +17,16 @@ if [ ! -f "$netlist" ]; then
 fi
 
 # trace the chains
+# ECO_TABLE, when set, is the table of the spare cells that a metal-only ECO
+# uses (eco/<name>/cells.csv): its spare flops are traced as scan flops, and
+# every other spare flop must stay off the chains.
 mkdir -p "$work"
 rm -f "$work/chains.txt"
-python3 "$root/scripts/scan_chains.py" "$netlist" --output "$work/chains.txt"
+eco_args=()
+if [ -n "${ECO_TABLE:-}" ]; then
+    eco_args=(--eco-table "$ECO_TABLE")
+fi
+python3 "$root/scripts/scan_chains.py" "$netlist" --output "$work/chains.txt" "${eco_args[@]}"
 trace_status=$?
 if [ ! -s "$work/chains.txt" ]; then
     echo "scan flush: no chain could be traced"

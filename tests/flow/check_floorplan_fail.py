@@ -2,6 +2,7 @@
 # Floorplan check on broken layouts
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -9,6 +10,8 @@ import sys
 from pathlib import Path
 
 CHECK = Path(__file__).resolve().parents[2] / "scripts" / "check_floorplan.py"
+sys.path.insert(0, str(CHECK.parent))
+from check_floorplan import ECO_TABLE_HEADER, CheckError, read_eco_table  # noqa: E402
 RESULT = re.compile(r"^check_floorplan: (.+?): (pass|FAIL): (.*)$", re.M)
 
 # DEF orientation as the matrix (a, b, c, d) taking (x, y) to (a x + b y, c x + d y)
@@ -93,10 +96,11 @@ def edit_ends(statement, remove=(), add=()):
     return head + plus + rest
 
 
-def remove_cluster(layout):
-    """Drop the last spare cluster's cells and its tie net."""
+def remove_cluster(layout, listed=()):
+    """Drop the last spare cluster's cells and its tie net, of the clusters with no cell the ECO table lists."""
+    used = {name.split("_")[1] for name in listed if name.startswith("spare_c")}
     ties = sorted(plain(name_of(entry)) for entry in layout.statements["COMPONENTS"]
-                  if re.fullmatch(r"spare_c\d+_tie", plain(name_of(entry))))
+                  if re.fullmatch(r"spare_c\d+_tie", plain(name_of(entry))) and plain(name_of(entry)).split("_")[1] not in used)
     if not ties:
         stop("the good layout has no spare tie cell, so no cluster can be removed")
     cluster = ties[-1][:-len("tie")]
@@ -197,11 +201,133 @@ def turn_pins(layout):
     return {"PINS": pins}, f"{turned} pins written in the orientations {' '.join(order)} in turn"
 
 
-def run_check(path, args):
+# trials of the ECO table
+# With --eco-table the good layout is one whose spares the table lists, and
+# these trials break the layout or the table. Each returns the changed
+# sections, what it did and the table to check with.
+def tie_nets(layout):
+    """The tie net of each spare cluster, by cluster name."""
+    ties = {}
+    for entry in layout.statements["NETS"]:
+        for inst, pin in ends_of(entry):
+            match = re.fullmatch(r"spare_(c\d+)_tie", plain(inst))
+            if match:
+                ties[match.group(1)] = entry
+    return ties
+
+
+def unlisted_off_tie(layout, eco, work):
+    """Move one input of the first unlisted spare NAND2 from its tie onto a functional net."""
+    ties = tie_nets(layout)
+    functional = next((index for index, entry in enumerate(layout.statements["NETS"])
+                       if re.fullmatch(r"_\d+_", plain(name_of(entry))) and len(ends_of(entry)) > 1), None)
+    if functional is None:
+        stop("the good layout has no functional net named _N_ with two ends")
+    for cluster in sorted(ties):
+        spare = f"spare_{cluster}_nand2_1"
+        if spare in eco or (spare, "A") not in {(plain(inst), pin) for inst, pin in ends_of(ties[cluster])}:
+            continue
+        nets = list(layout.statements["NETS"])
+        tie = nets.index(ties[cluster])
+        nets[tie] = edit_ends(nets[tie], remove=[(spare, "A")])
+        nets[functional] = edit_ends(nets[functional], add=[(spare, "A")])
+        return {"NETS": nets}, f"unlisted {spare} A moved from its tie onto {plain(name_of(nets[functional]))}", None
+    stop("no unlisted spare NAND2 has its A on its tie")
+
+
+def write_table(path, rows):
+    with open(path, "w", newline="") as handle:
+        handle.write("# trial table of check_floorplan_fail.py\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(ECO_TABLE_HEADER)
+        writer.writerows(rows)
+
+
+def table_rows(path):
+    rows = []
+    for line in open(path).read().split("\n"):
+        if line.strip() and not line.lstrip().startswith("#"):
+            rows.append(next(csv.reader([line])))
+    return rows[1:]
+
+
+def flop_off_chain(layout, eco, work, table):
+    """List an unlisted spare flop, still on its tie, as a flop on chain 0."""
+    ties = tie_nets(layout)
+    masters = {plain(name_of(entry)): entry.split()[2] for entry in layout.statements["COMPONENTS"]}
+    for cluster in sorted(ties):
+        spare = f"spare_{cluster}_flop_0"
+        if spare in eco or spare not in masters:
+            continue
+        low = plain(name_of(ties[cluster]))
+        rows = table_rows(table) + [[spare, masters[spare], "trial: listed but on no chain",
+                                     f"D={low} SE={low} SI={low}", "", low, "0", "1"]]
+        path = Path(work) / "eco_flop_off_chain.csv"
+        write_table(path, rows)
+        return {}, f"{spare} listed as a flop of chain 0 with its pins on its tie", path
+    stop("no unlisted spare flop_0")
+
+
+def row_dropped(layout, eco, work, table):
+    """Drop the first listed flop from the table, so that a used spare is unlisted."""
+    rows = table_rows(table)
+    for index, row in enumerate(rows):
+        if row[0] in eco and eco[row[0]]["chain"] is not None:
+            path = Path(work) / "eco_row_dropped.csv"
+            write_table(path, rows[:index] + rows[index + 1:])
+            return {}, f"{row[0]} dropped from the table", path
+    stop("the ECO table lists no flop")
+
+
+def not_spare(layout, eco, work, table):
+    """List a functional NAND2 that is no spare."""
+    for entry in layout.statements["COMPONENTS"]:
+        name, master = plain(name_of(entry)), entry.split()[2]
+        if master.startswith("NAND2") and not name.startswith("spare_"):
+            path = Path(work) / "eco_not_spare.csv"
+            write_table(path, table_rows(table) + [[name, master, "trial: no spare", "", "", "", "", ""]])
+            return {}, f"{name} listed", path
+    stop("the good layout has no functional NAND2")
+
+
+def absent(layout, eco, work, table):
+    """List a spare that the layout does not hold."""
+    path = Path(work) / "eco_absent.csv"
+    write_table(path, table_rows(table) + [["spare_c99_inv_0", "INVx1_ASAP7_75t_R", "trial: no such cell", "", "", "", "", ""]])
+    return {}, "spare_c99_inv_0 listed", path
+
+
+def wrong_master(layout, eco, work, table):
+    """Give the first listed cell another master in the table."""
+    rows = table_rows(table)
+    if not rows:
+        stop("the ECO table lists no cell")
+    old = rows[0][1]
+    rows[0][1] = old.replace("x1_", "x2_") if "x1_" in old else old.replace("_ASAP7", "x9_ASAP7")
+    path = Path(work) / "eco_wrong_master.csv"
+    write_table(path, rows)
+    return {}, f"{rows[0][0]} listed as {rows[0][1]}, not {old}", path
+
+
+def wrong_position(layout, eco, work, table):
+    """Move the first listed flop one place along its chain in the table."""
+    rows = table_rows(table)
+    flops = [row for row in rows if row[7]]
+    if not flops:
+        stop("the ECO table lists no flop")
+    flops[0][7] = str(int(flops[0][7]) + 1)
+    path = Path(work) / "eco_wrong_position.csv"
+    write_table(path, rows)
+    return {}, f"{flops[0][0]} listed at position {flops[0][7]}", path
+
+
+def run_check(path, args, table=None):
     command = [sys.executable, str(CHECK), "--def", str(path), "--settings", args.settings]
     command += [flag for flag, wanted in (("--routed", args.routed), ("--frozen", args.frozen)) if wanted]
     for lef in args.lef:
         command += ["--lef", lef]
+    if table or args.eco_table:
+        command += ["--eco-table", str(table or args.eco_table)]
     result = subprocess.run(command, capture_output=True, text=True)
     failed = {name: detail for name, state, detail in RESULT.findall(result.stdout) if state == "FAIL"}
     return result, failed
@@ -217,12 +343,21 @@ def main():
     mode.add_argument("--routed", action="store_true", help="the layout is routed")
     mode.add_argument("--frozen", action="store_true", help="hold utilization to its target")
     parser.add_argument("--keep", action="store_true", help="keep the broken copies")
+    parser.add_argument("--eco-table", help="table of the spares that the good layout's metal-only ECO uses; "
+                        "adds the trials of the table")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     say(f"reading {args.def_file}")
     layout = Layout(args.def_file)
     errors = 0
+    eco = {}
+    if args.eco_table:
+        try:
+            eco = read_eco_table(args.eco_table)
+        except CheckError as error:
+            stop(str(error))
+        say(f"ECO table {args.eco_table}: {len(eco)} cells")
 
     # check the good layout
     result, failed = run_check(args.def_file, args)
@@ -235,28 +370,48 @@ def main():
 
     # break one thing at a time
     trials = [
-        ("no_cluster", remove_cluster, "spare cells"),
+        ("no_cluster", lambda layout: remove_cluster(layout, eco), "spare cells"),
         ("off_chain", bypass_flop, "scan chains"),
         ("moved_pin", move_pin, "pin table"),
         ("turned_pins", turn_pins, None),
     ]
+    # An ECO table's trials: an unlisted spare that leaves its tie, a listed
+    # flop on no chain, a used spare left out of the table, and listed cells
+    # that are no spare, absent or of another master.
+    if args.eco_table:
+        table = args.eco_table
+        trials += [
+            ("eco_unlisted_off_tie", lambda layout: unlisted_off_tie(layout, eco, args.work), "spare cells"),
+            ("eco_flop_off_chain", lambda layout: flop_off_chain(layout, eco, args.work, table), "scan chains"),
+            ("eco_row_dropped", lambda layout: row_dropped(layout, eco, args.work, table), ("spare cells", "scan chains")),
+            ("eco_not_spare", lambda layout: not_spare(layout, eco, args.work, table), "eco cells"),
+            ("eco_absent", lambda layout: absent(layout, eco, args.work, table), "eco cells"),
+            ("eco_wrong_master", lambda layout: wrong_master(layout, eco, args.work, table), "eco cells"),
+            ("eco_wrong_position", lambda layout: wrong_position(layout, eco, args.work, table), "scan chains"),
+        ]
     for label, make, target in trials:
-        changed, what = make(layout)
+        changed, what, *trial_table = make(layout)
+        trial_table = trial_table[0] if trial_table else None
         path = Path(args.work) / f"{label}.def"
-        layout.write(path, changed)
-        result, failed = run_check(path, args)
-        expected = {target} if target else set()
+        if changed:
+            layout.write(path, changed)
+        result, failed = run_check(path if changed else args.def_file, args, trial_table)
+        targets = target if isinstance(target, tuple) else (target,) if target else ()
+        expected = set(targets)
         if result.returncode != (1 if target else 0) or set(failed) != expected:
             say(f"FAIL: {label} ({what}): exit {result.returncode}, failing {', '.join(failed) or 'none'}, "
-                f"expected {target or 'none'}")
+                f"expected {', '.join(targets) or 'none'}")
             print(result.stdout + result.stderr)
             errors += 1
         elif target:
-            say(f"{label} ({what}) fails as it must: {target}: {failed[target]}")
+            say(f"{label} ({what}) fails as it must: " + "; ".join(f"{name}: {failed[name]}" for name in targets))
         else:
             say(f"{label} ({what}) passes as it must")
         if not args.keep:
-            path.unlink()
+            if changed:
+                path.unlink()
+            if trial_table:
+                Path(trial_table).unlink()
 
     if errors:
         say(f"FAIL: {errors} of {len(trials) + 1} runs did not end as expected")
