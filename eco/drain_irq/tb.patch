@@ -1,6 +1,19 @@
 --- a/tb/pisces_rsb_tb.sv
 +++ b/tb/pisces_rsb_tb.sv
-@@ -180,6 +180,7 @@
+@@ -136,6 +136,12 @@
+   bit [31:0] ready_random = 32'h0F0F_1234;
+   bit [31:0] stream_random [4] = '{32'h1111_2222, 32'h3333_4444, 32'h5555_6666, 32'h7777_8888};
+ 
++  // random states at the end of start_up, taken back by a restart
++  bit [31:0] test_random_start;
++  bit [31:0] noise_random_start;
++  bit [31:0] ready_random_start;
++  bit [31:0] stream_random_start [4];
++
+   // models and expected symbols
+   rsb_stream model [4];
+   rsb_symbol pending [4][$];
+@@ -180,6 +186,7 @@
    int latency_count = 0;
    int core_reset_edges = 0;
    int core_release_edges = 100;
@@ -8,7 +21,7 @@
    real clk_rise_ns = -100.0;
    real pclk_rise_ns = -100.0;
  
-@@ -191,6 +192,9 @@
+@@ -191,6 +198,9 @@
    int apb_wait_states = 0;
    bit apb_aborted = 1'b0;
  
@@ -18,7 +31,7 @@
    // report helpers
    function automatic void fail(string message);
      failures++;
-@@ -318,6 +322,9 @@
+@@ -318,6 +328,9 @@
      while (near_rising_edge(clk_rise_ns, period_ns) || near_rising_edge(pclk_rise_ns, PCLK_PERIOD_NS)) begin
        #(EDGE_GUARD_NS);
      end
@@ -28,7 +41,7 @@
      rst_n = level;
    endtask
  
-@@ -644,6 +651,7 @@
+@@ -644,6 +657,7 @@
  
      open_beats.push_back(fft_data);
      model[s].beat_moved();
@@ -36,7 +49,7 @@
      last_beat_cycle = cycle;
      open_last_cycle = cycle;
  
-@@ -787,6 +795,57 @@
+@@ -787,6 +801,57 @@
      apb_penable = 1'b0;
    endtask
  
@@ -94,7 +107,7 @@
    task automatic write_expect(bit [11:0] address, bit [31:0] data, bit expect_error);
      bit [31:0] read_data;
      bit error;
-@@ -794,6 +853,9 @@
+@@ -794,6 +859,9 @@
      if (error != expect_error) begin
        fail($sformatf("write of %08h to %03h: pslverr %b, expected %b", data, address, error, expect_error));
      end
@@ -104,7 +117,7 @@
    endtask
  
    task automatic write_register(bit [11:0] address, bit [31:0] data);
-@@ -806,6 +868,18 @@
+@@ -806,6 +874,18 @@
      if (error) begin
        fail($sformatf("read of %03h: unexpected pslverr", address));
      end
@@ -123,7 +136,7 @@
    endtask
  
    task automatic read_expect(bit [11:0] address, bit [31:0] expected, string name);
-@@ -1107,15 +1181,22 @@
+@@ -1107,23 +1187,28 @@
      logic irq;
      bit [31:0] flags;
      bit [31:0] enables;
@@ -150,7 +163,34 @@
        fail($sformatf("apb_irq is %b with IRQ_STATUS %08h and IRQ_ENABLE %08h", irq, flags, enables));
      end
    endtask
-@@ -1150,8 +1231,8 @@
+ 
+   // resets at the start
+   task automatic start_up();
+-    bit [31:0] value;
+-
+     rst_n = 1'b0;
+     presetn = 1'b0;
+     apb_psel = 1'b0;
+@@ -1137,6 +1222,18 @@
+     fft_ready = 1'b1;
+     scan_en = 1'b0;
+     scan_in = '0;
++    release_resets();
++
++    // keep the random states for a restart
++    test_random_start = test_random;
++    noise_random_start = noise_random;
++    ready_random_start = ready_random;
++    stream_random_start = stream_random;
++  endtask
++
++  // release both resets, APB first, and check the capability
++  task automatic release_resets();
++    bit [31:0] value;
+ 
+     #(80.7);
+     drive_apb_reset(1'b1);
+@@ -1150,12 +1247,76 @@
      read_register(CAPABILITY, value);
      lanes = int'(value[7:0]);
      note($sformatf("CAPABILITY %08h: %0d lanes", value, lanes));
@@ -161,7 +201,75 @@
      end
      read_expect(STATUS, 32'h0000_000F, "STATUS after reset");
    endtask
-@@ -2157,7 +2238,7 @@
+ 
++  // Start again from the state after start_up, so that one run can carry a second
++  // scenario. Both resets are pulsed with the checkers armed, and the models, the
++  // queues, the counters and the random states are set back. The models keep their
++  // coefficients, because the design keeps its coefficient memory through a reset.
++  task automatic restart(string scenario);
++    note($sformatf("restart for %s: rst_n and presetn low", scenario));
++
++    // quiet stimulus
++    stop_all_feeds();
++    ready_mode = READY_HELD;
++    ready_level = 1'b1;
++    wait_cycles(4);
++
++    // both resets low
++    apb_reset_seen = 1'b1;
++    drive_apb_reset(1'b0);
++    drive_core_reset(1'b0);
++    for (int s = 0; s < 4; s++) begin
++      model[s].reset();
++      model[s].track_descriptors = 1'b1;
++    end
++    rotation_saturations = 0;
++    window_saturations = 0;
++    overlap_saturations = 0;
++
++    // clear the bookkeeping
++    for (int s = 0; s < 4; s++) begin
++      pending[s].delete();
++      pending_cycle[s].delete();
++      sync_points[s].delete();
++      skip_mode[s] = 1'b0;
++      skipped[s] = 0;
++      first_skipped[s] = -1;
++      delivered[s] = 0;
++      feed_interval[s] = 1;
++      feed_jitter[s] = 0;
++      feed_wait[s] = 0;
++      data_mode[s] = DATA_FULL;
++      last_sample_cycle[s] = -10;
++      held_back[s] = 0;
++    end
++    ready_percent = 100;
++    pattern_step = 0;
++    open_active = 1'b0;
++    open_beats.delete();
++    last_beat_cycle = cycle;
++    longest_symbol_cycles = 0;
++    latency_worst = -1;
++    latency_count = 0;
++    beats_moved = 0;
++
++    release_resets();
++    apb_reset_seen = 1'b0;
++
++    // Take the random states back after a rising edge, away from the falling edge
++    // at which the drivers draw from them.
++    @(posedge clk);
++    test_random = test_random_start;
++    noise_random = noise_random_start;
++    ready_random = ready_random_start;
++    stream_random = stream_random_start;
++    note($sformatf("restart for %s: done", scenario));
++  endtask
++
+   // sizing case at 122.88 Msps
+   task automatic run_workload();
+     int long_table[$];
+@@ -2157,7 +2318,7 @@
  
      // normal traffic, then a long stall
      wait_completed(1, 2);
@@ -170,7 +278,7 @@
      note("overrun: fft_ready low");
      ready_mode = READY_HELD;
      ready_level = 1'b0;
-@@ -2191,14 +2272,14 @@
+@@ -2191,14 +2352,14 @@
  
      // clear the flags and the counters
      write_register(IRQ_STATUS, 32'h1);
@@ -187,7 +295,7 @@
      write_register(stream_register(0, OVERRUNS), 32'h0);
      read_expect(stream_register(0, OVERRUNS), 32'h0, "OVERRUNS of stream 0 after a write");
  
-@@ -2239,7 +2320,7 @@
+@@ -2239,7 +2400,7 @@
          read_expect(stream_register(s, OVERRUNS), 32'h0, $sformatf("OVERRUNS of stream %0d after the aligned completions", s));
        end
      end
@@ -196,7 +304,7 @@
    endtask
  
    // full descriptor queue
-@@ -2752,8 +2833,8 @@
+@@ -2752,8 +2913,8 @@
      read_expect(stream_register(1, REGION), region_value(5, 3), "REGION with unlisted bits written");
      write_register(prefix_address(1, 31), 32'hFFFF_F800 | 32'h123);
      read_expect(prefix_address(1, 31), 32'h123, "prefix entry with unlisted bits written");
@@ -207,7 +315,7 @@
      write_register(IRQ_ENABLE, 32'h0);
      write_register(stream_register(2, CONTROL), 32'hFFFF_FFFE);
      read_expect(stream_register(2, CONTROL), 32'h0, "CONTROL with unlisted bits written");
-@@ -2847,6 +2928,779 @@
+@@ -2847,8 +3008,801 @@
      check_overrun_counts();
    endtask
  
@@ -984,30 +1092,75 @@
 +    read_expect(stream_register(COLLISION_OVERRUN, OVERRUNS), 32'(model[COLLISION_OVERRUN].overruns), "OVERRUNS of the overrun stream");
 +  endtask
 +
++  // drain scenario that a run carries after its own
++  function automatic string drain_scenario(string name);
++    case (name)
++      "latency": return "drain_idle";
++      "reset_apb": return "drain_reset";
++      "fcw_step": return "drain_irq";
++      "busy_writes": return "drain_collision";
++      "phases": return "drain_stall";
++      default: return "";
++    endcase
++  endfunction
++
++  // final checks of one scenario
++  task automatic scenario_done(string name);
++    final_checks();
++    note($sformatf("%s done: %0d, %0d, %0d and %0d symbols checked", name,
++                   delivered[0], delivered[1], delivered[2], delivered[3]));
++  endtask
++
    initial begin : main
      real limit;
++    string drain_name;
  
-@@ -2880,6 +3734,11 @@
-       "busy_writes": limit = 50000.0;
-       "phases": limit = 40000.0;
+     for (int s = 0; s < 4; s++) begin
+       model[s] = new();
+@@ -2869,16 +3823,16 @@
+ 
+     case (test_name)
+       "workload": limit = 160000.0;
+-      "latency": limit = 30000.0;
++      "latency": limit = 60000.0;
+       "ready_random": limit = 80000.0;
+       "reset_core": limit = 60000.0;
+-      "reset_apb": limit = 40000.0;
++      "reset_apb": limit = 90000.0;
+       "sync_discard": limit = 120000.0;
+       "overrun": limit = 80000.0;
+       "desc_full": limit = 80000.0;
+-      "fcw_step": limit = 40000.0;
+-      "busy_writes": limit = 50000.0;
+-      "phases": limit = 40000.0;
++      "fcw_step": limit = 70000.0;
++      "busy_writes": limit = 250000.0;
++      "phases": limit = 80000.0;
        "formats": limit = 150000.0;
-+      "drain_idle": limit = 40000.0;
-+      "drain_stall": limit = 40000.0;
-+      "drain_collision": limit = 200000.0;
-+      "drain_irq": limit = 40000.0;
-+      "drain_reset": limit = 60000.0;
        default: limit = 1000.0;
      endcase
-     watchdog_ns = limit;
-@@ -2900,6 +3759,11 @@
-       "busy_writes": run_busy_writes();
-       "phases": run_phases();
+@@ -2902,10 +3856,21 @@
        "formats": run_formats();
-+      "drain_idle": run_drain_idle();
-+      "drain_stall": run_drain_stall();
-+      "drain_collision": run_drain_collision();
-+      "drain_irq": run_drain_irq();
-+      "drain_reset": run_drain_reset();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++    scenario_done(test_name);
+ 
+-    final_checks();
+-    note($sformatf("run %s done: %0d, %0d, %0d and %0d symbols checked", test_name,
+-                   delivered[0], delivered[1], delivered[2], delivered[3]));
++    // the run's drain scenario from a fresh start
++    drain_name = drain_scenario(test_name);
++    if (drain_name != "") begin
++      restart(drain_name);
++      case (drain_name)
++        "drain_idle": run_drain_idle();
++        "drain_stall": run_drain_stall();
++        "drain_collision": run_drain_collision();
++        "drain_irq": run_drain_irq();
++        "drain_reset": run_drain_reset();
++      endcase
++      scenario_done(drain_name);
++    end
+     finish_run();
+   end
  
