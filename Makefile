@@ -8,7 +8,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance eco vt_recovery final gds views floorplan_picture route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
+.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance timing_eco vt_recovery final gds views floorplan_picture route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
 
 all: picture
 
@@ -142,7 +142,7 @@ $(BUILD)/balanced.odb $(BUILD)/balanced.def &: $(STAMPS)/balance.hash
 # The ECO saves the balanced layout unchanged when no violations remain.
 # ECO=0 skips it and takes the balanced layout as the final one.
 ECO ?= 1
-eco: $(BUILD)/eco.odb
+timing_eco: $(BUILD)/eco.odb
 
 $(STAMPS)/eco.hash: flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/balanced.odb FORCE
 	$(stamp)
@@ -202,25 +202,29 @@ VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings.tcl scripts/view_s
 
 views: $(VIEW_FILES)
 
+define write_views
+	$(call run_stage,views$(2)_ss,BUILD_DIR=$(1) VIEW_CORNER=SS LAYOUT_ODB=$(1)/final.odb $(PNR_CMD) flow/views.tcl)
+	$(call run_stage,views$(2)_tt,BUILD_DIR=$(1) VIEW_CORNER=TT LAYOUT_ODB=$(1)/final.odb $(PNR_CMD) flow/views.tcl)
+	$(call run_stage,views$(2)_ff,BUILD_DIR=$(1) VIEW_CORNER=FF LAYOUT_ODB=$(1)/final.odb $(PNR_CMD) flow/views.tcl)
+	$(call run_stage,views$(2)_func,BUILD_DIR=$(1) VIEW_MODE=func LAYOUT_ODB=$(1)/final.odb $(PNR_CMD) scripts/view_sdc.tcl)
+	$(call run_stage,views$(2)_shift,BUILD_DIR=$(1) VIEW_MODE=shift LAYOUT_ODB=$(1)/final.odb $(PNR_CMD) scripts/view_sdc.tcl)
+	$(call run_stage,views$(2)_lef,python3 scripts/lef_fields.py --input $(1)/views/raw/pisces_rsb.lef --tech $(TECH_LEF) \
+		--output $(1)/views/pisces_rsb.lef)
+	$(call run_stage,views$(2)_lib_ss,python3 scripts/lib_fields.py --corner SS --input $(1)/views/raw/pisces_rsb_ss.lib \
+		--power $(1)/views/raw/power_ss.json --sdc $(1)/views/raw/model.sdc --lef $(1)/views/pisces_rsb.lef --output $(1)/views/pisces_rsb_ss.lib)
+	$(call run_stage,views$(2)_lib_tt,python3 scripts/lib_fields.py --corner TT --input $(1)/views/raw/pisces_rsb_tt.lib \
+		--power $(1)/views/raw/power_tt.json --sdc $(1)/views/raw/model.sdc --lef $(1)/views/pisces_rsb.lef --output $(1)/views/pisces_rsb_tt.lib)
+	$(call run_stage,views$(2)_lib_ff,python3 scripts/lib_fields.py --corner FF --input $(1)/views/raw/pisces_rsb_ff.lib \
+		--power $(1)/views/raw/power_ff.json --sdc $(1)/views/raw/model.sdc --lef $(1)/views/pisces_rsb.lef --output $(1)/views/pisces_rsb_ff.lib)
+	$(call run_stage,views$(2)_sdc_func,python3 scripts/standalone_sdc.py --mode func --case scan_en=0 \
+		--input $(1)/views/raw/func.sdc --arrivals $(1)/views/raw/func_arrivals.txt --output $(1)/views/pisces_rsb_func.sdc)
+	$(call run_stage,views$(2)_sdc_shift,python3 scripts/standalone_sdc.py --mode shift --case scan_en=1 \
+		--input $(1)/views/raw/shift.sdc --arrivals $(1)/views/raw/shift_arrivals.txt --output $(1)/views/pisces_rsb_shift.sdc)
+	python3 scripts/report_vt_mix.py --def $(1)/final.def > $(1)/views/pisces_rsb_vt_mix.rpt
+endef
+
 $(VIEW_FILES) $(BUILT_FILES) &: $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(LAYOUT_ODB) $(LAYOUT_DEF)
-	$(call run_stage,views_ss,VIEW_CORNER=SS LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
-	$(call run_stage,views_tt,VIEW_CORNER=TT LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
-	$(call run_stage,views_ff,VIEW_CORNER=FF LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) flow/views.tcl)
-	$(call run_stage,views_func,VIEW_MODE=func LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) scripts/view_sdc.tcl)
-	$(call run_stage,views_shift,VIEW_MODE=shift LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CMD) scripts/view_sdc.tcl)
-	$(call run_stage,views_lef,python3 scripts/lef_fields.py --input $(VIEWS)/raw/pisces_rsb.lef --tech $(TECH_LEF) \
-		--output $(VIEWS)/pisces_rsb.lef)
-	$(call run_stage,views_lib_ss,python3 scripts/lib_fields.py --corner SS --input $(VIEWS)/raw/pisces_rsb_ss.lib \
-		--power $(VIEWS)/raw/power_ss.json --sdc $(VIEWS)/raw/model.sdc --lef $(VIEWS)/pisces_rsb.lef --output $(VIEWS)/pisces_rsb_ss.lib)
-	$(call run_stage,views_lib_tt,python3 scripts/lib_fields.py --corner TT --input $(VIEWS)/raw/pisces_rsb_tt.lib \
-		--power $(VIEWS)/raw/power_tt.json --sdc $(VIEWS)/raw/model.sdc --lef $(VIEWS)/pisces_rsb.lef --output $(VIEWS)/pisces_rsb_tt.lib)
-	$(call run_stage,views_lib_ff,python3 scripts/lib_fields.py --corner FF --input $(VIEWS)/raw/pisces_rsb_ff.lib \
-		--power $(VIEWS)/raw/power_ff.json --sdc $(VIEWS)/raw/model.sdc --lef $(VIEWS)/pisces_rsb.lef --output $(VIEWS)/pisces_rsb_ff.lib)
-	$(call run_stage,views_sdc_func,python3 scripts/standalone_sdc.py --mode func --case scan_en=0 \
-		--input $(VIEWS)/raw/func.sdc --arrivals $(VIEWS)/raw/func_arrivals.txt --output $(VIEWS)/pisces_rsb_func.sdc)
-	$(call run_stage,views_sdc_shift,python3 scripts/standalone_sdc.py --mode shift --case scan_en=1 \
-		--input $(VIEWS)/raw/shift.sdc --arrivals $(VIEWS)/raw/shift_arrivals.txt --output $(VIEWS)/pisces_rsb_shift.sdc)
-	python3 scripts/report_vt_mix.py --def $(LAYOUT_DEF) > $(VIEWS)/pisces_rsb_vt_mix.rpt
+	$(call write_views,$(BUILD),)
 
 # sizes and checksums of the hand-off files that are not committed
 manifest: $(LAYOUT_GDS) $(BUILT_FILES)
@@ -361,6 +365,157 @@ bench_two_lanes:
 		--top-module pisces_rsb_tb +define+RSB_LANES=2 $(RTL) macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv \
 		macros/fakeregfile_128x64.sv $(CELL_MODEL) model/rsb_model.sv tb/pisces_rsb_tb.sv -Mdir $(BENCH_TWO) -o pisces_rsb_tb)
 	scripts/run_bench.sh $(BENCH_TWO)/pisces_rsb_tb $(BENCH_TESTS)
+
+# drain interrupt, a metal-only ECO on the routed layout
+# The ECO's patches are applied to copies of the RTL, the model and the
+# testbench in the build folder. The patched RTL is synthesized only for the
+# equivalence checks of the ECO's netlist.
+ECO_DIR := eco/drain_irq
+ECO_BUILD := build/drain_irq
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_PATCHES := $(wildcard $(ECO_DIR)/*.patch)
+.PHONY: eco_src eco_synth eco_bench
+eco_src: $(ECO_DESIGN)
+
+$(ECO_DESIGN): scripts/eco_sources.py design.json $(RTL) model/rsb_model.sv tb/pisces_rsb_tb.sv $(ECO_PATCHES)
+	python3 scripts/eco_sources.py --eco $(ECO_DIR) --out $(ECO_BUILD)
+
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+eco_synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(ECO_DESIGN) tools/synth.tcl constraints/func.sdc
+	$(call run_stage,eco_synth,$(SYNTH_CMD) $@ $(ECO_RTL))
+
+# tables of the ECO
+# The spare cells' mapping, the moved pins of the logic and the scan plan are
+# written by hand. The tables that the ECO stage reads are generated from them
+# and the netlist of release 1.2, and committed.
+.PHONY: eco_tables
+eco_tables: $(BUILD)/final.v
+	python3 scripts/eco_tables.py --netlist $(BUILD)/final.v --mapping $(ECO_DIR)/mapping.csv --pins $(ECO_DIR)/pins.csv \
+		--scan $(ECO_DIR)/scan.csv --cells-out $(ECO_DIR)/cells.csv --rewire-out $(ECO_DIR)/rewire.csv
+
+# ECO stage on the routed layout of release 1.2
+# The connections come from the ECO's tables of spare cells and moved pins.
+# Only the nets whose pins change are routed again, in a session of their
+# own, and their wiring is spliced into the layout.
+ECO_TABLES := $(ECO_DIR)/cells.csv $(ECO_DIR)/rewire.csv
+ECO_STAMPS := $(ECO_BUILD)/stamps
+.PHONY: eco eco_connect eco_route eco_gds eco_views
+eco: $(ECO_BUILD)/final.gds
+
+eco_connect: $(ECO_BUILD)/connected.def
+
+$(ECO_STAMPS)/connect.hash: flow/drain_eco.tcl flow/settings.tcl $(ECO_TABLES) $(LAYOUT_ODB) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(stamp)
+
+$(ECO_BUILD)/connected.odb $(ECO_BUILD)/connected.def $(ECO_BUILD)/changed_nets.txt &: $(ECO_STAMPS)/connect.hash
+	$(call run_stage,eco_connect,ECO_DIR=$(ECO_DIR) ECO_BUILD=$(ECO_BUILD) $(PNR_CMD) flow/drain_eco.tcl)
+
+# route the changed nets and splice their wiring into the layout
+# The mask comparison runs on the spliced layout before the final one is
+# written, so a change it does not allow leaves no final layout behind. New
+# wires end at M5. A net that had wires on M6 and M7 and gains a pin is routed
+# again under M6 by the router, so on V5 to M7 a listed net may lose shapes
+# and gain none; M8 and up do not change.
+ECO_CONNECTED_DEF := $(ECO_BUILD)/connected.def
+ECO_CHANGED_NETS := $(ECO_BUILD)/changed_nets.txt
+ECO_FROZEN_LAYERS := V7 M8 V8 M9
+ECO_REMOVAL_LAYERS := V5 M6 V6 M7
+eco_route: $(ECO_BUILD)/final.def
+
+$(ECO_STAMPS)/route.hash: flow/eco_route.tcl flow/settings.tcl scripts/eco_splice.py scripts/def_wiring_diff.py \
+	$(ECO_CONNECTED_DEF) $(ECO_CHANGED_NETS) $(LAYOUT_DEF) $(REGFILE_LEF) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_STAMPS)/route.hash
+	$(call run_stage,eco_route,ECO_BUILD=$(ECO_BUILD) ECO_DEF=$(ECO_CONNECTED_DEF) ECO_NETS=$(ECO_CHANGED_NETS) $(PNR_CMD) flow/eco_route.tcl)
+	$(call run_stage,eco_splice,python3 scripts/eco_splice.py --eco-def $(ECO_CONNECTED_DEF) --routed-def $(ECO_BUILD)/eco_scratch.def \
+		--nets $(ECO_CHANGED_NETS) --output $(ECO_BUILD)/eco_spliced.def)
+	$(call run_stage,eco_masks,python3 scripts/def_wiring_diff.py --before $(LAYOUT_DEF) --after $(ECO_BUILD)/eco_spliced.def \
+		--lef $(TECH_LEF) --nets $(ECO_CHANGED_NETS) --frozen $(ECO_FROZEN_LAYERS) \
+		--removal-only $(ECO_REMOVAL_LAYERS))
+	$(call run_stage,eco_final,ECO_BUILD=$(ECO_BUILD) ECO_NETS=$(ECO_CHANGED_NETS) ECO_SPLICED_DEF=$(ECO_BUILD)/eco_spliced.def \
+		$(PNR_CMD) flow/eco_route.tcl)
+
+eco_gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.gds: scripts/merge_gds.py $(ECO_BUILD)/final.def $(REGFILE_LEF)
+	$(call run_stage,eco_gds,$$PYTHON_EXE scripts/merge_gds.py --def $(ECO_BUILD)/final.def --lef $(REGFILE_LEF) --output $@)
+
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb flow/write_netlist.tcl
+	$(call run_stage,eco_netlist,LAYOUT_ODB=$< NETLIST_FILE=$@ $(PNR_CMD) flow/write_netlist.tcl)
+
+ECO_VIEW_FILES := $(addprefix $(ECO_BUILD)/views/pisces_rsb,.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _vt_mix.rpt)
+ECO_BUILT_FILES := $(addprefix $(ECO_BUILD)/views/pisces_rsb,.v _pg.v _ss.spef _tt.spef _ff.spef)
+eco_views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEW_FILES) $(ECO_BUILT_FILES) &: $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def
+	$(call write_views,$(ECO_BUILD),_eco)
+
+# own checks of the ECO's layout
+# They take the ECO's table, which lists the spare cells in use. A listed
+# spare is held as a functional cell, and every other spare to its tie.
+ECO_TABLE := $(ECO_DIR)/cells.csv
+ECO_NETLIST := $(ECO_BUILD)/final.v
+ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.lstrip('+') for run in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
+.PHONY: eco_check_layout eco_check_floorplan_test eco_scan_flush eco_xcheck eco_equiv eco_report_clock \
+	eco_clock_checks_test eco_gate_bench eco_checks
+eco_check_layout: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --routed --lef $(SLVT_LEF) \
+		--eco-table $(ECO_TABLE)
+
+eco_check_floorplan_test: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
+	python3 tests/flow/check_floorplan_fail.py --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --routed \
+		--lef $(SLVT_LEF) --work $(ECO_BUILD)/check_floorplan_fail --eco-table $(ECO_TABLE)
+	python3 tests/flow/scan_chains_fail.py --netlist $(ECO_NETLIST) --eco-table $(ECO_TABLE) --work $(ECO_BUILD)/scan_chains_fail
+
+eco_scan_flush: $(ECO_NETLIST) $(ECO_TABLE)
+	ECO_TABLE=$(ECO_TABLE) GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/scan_flush.sh $(ECO_NETLIST) $(ECO_BUILD)/scan_flush
+
+eco_xcheck: $(ECO_NETLIST)
+	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/xcheck.sh $(ECO_NETLIST) $(ECO_BUILD)/xcheck
+
+eco_equiv: $(ECO_NETLIST) $(ECO_DESIGN)
+	$(EQUIV_RUN_CMD) $(ECO_NETLIST) $(ECO_BUILD)/equiv $(ECO_RTL)
+
+eco_report_clock: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF)
+	@mkdir -p $(ECO_BUILD)/reports
+	@status=0; jobs=""; \
+	for corner in ss tt ff; do \
+	    ECO_TABLE=$(ECO_TABLE) CLOCK_CORNER=$$corner CLOCK_DEF=$(ECO_BUILD)/final.def openroad -exit scripts/report_clock.tcl \
+	        > $(ECO_BUILD)/reports/clock_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "report_clock:" $(ECO_BUILD)/reports/clock_ss.log $(ECO_BUILD)/reports/clock_tt.log $(ECO_BUILD)/reports/clock_ff.log; \
+	exit $$status
+
+eco_clock_checks_test: $(ECO_BUILD)/final.odb $(ECO_TABLE) tests/flow/clock_checks_fail.tcl flow/clock_checks.tcl
+	$(call run_stage,eco_clock_checks_test,ECO_TABLE=$(ECO_TABLE) LAYOUT_ODB=$(ECO_BUILD)/final.odb $(PNR_CMD) tests/flow/clock_checks_fail.tcl)
+	@grep "clock_checks_test:" $(LOGS)/eco_clock_checks_test.log
+
+# testbench of the ECO on its final netlist, every run at gate level
+eco_gate_bench: $(ECO_NETLIST) $(ECO_DESIGN)
+	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/gate_bench.sh $(ECO_NETLIST) $(ECO_BUILD)/gate_bench $(ECO_SRC)/model/rsb_model.sv \
+		$(ECO_SRC)/tb/pisces_rsb_tb.sv $(ECO_BENCH_RUNS)
+
+eco_checks:
+	@status=0; \
+	$(MAKE) -k eco_check_layout eco_scan_flush eco_xcheck eco_equiv eco_report_clock eco_gate_bench || status=1; \
+	exit $$status
+
+# testbench of the ECO on its patched RTL, every test with its default seed
+ECO_BENCH := $(ECO_BUILD)/bench
+eco_bench: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BENCH)
+	$(call run_stage,eco_bench_build,$(VERILATE_CMD) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+		--top-module pisces_rsb_tb $(ECO_RTL) macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv \
+		macros/fakeregfile_128x64.sv $(CELL_MODEL) $(ECO_SRC)/model/rsb_model.sv $(ECO_SRC)/tb/pisces_rsb_tb.sv \
+		-Mdir $(ECO_BENCH) -o pisces_rsb_tb)
+	scripts/run_bench.sh $(ECO_BENCH)/pisces_rsb_tb $(shell python3 -c "import json; print(' '.join(run.lstrip('+') for run in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 
 # continuous integration
 # The functional checks run beside the flow. The routed layout is then held to

@@ -64,13 +64,6 @@ def main():
     patched["files"] = [str(src / name) for name in design["files"]]
     bench = dict(design["bench"])
     bench["files"] = [str(src / name) for name in design["bench"]["files"]]
-    runs = Path(args.eco) / "bench_runs"
-    if runs.exists():
-        added = [line.strip() for line in runs.read_text().splitlines() if line.strip() and not line.startswith("#")]
-        repeated = sorted(set(added) & set(bench["plusargs"]))
-        if repeated:
-            fail(f"{runs} repeats runs of the testbench: {', '.join(repeated)}")
-        bench["plusargs"] = list(bench["plusargs"]) + added
     patched["bench"] = bench
     patched["model"] = str(src / design["model"])
     (out / "design.json").write_text(json.dumps(patched, indent=2) + "\n")
