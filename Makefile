@@ -411,32 +411,37 @@ $(ECO_STAMPS)/connect.hash: flow/drain_eco.tcl flow/settings.tcl $(ECO_TABLES) $
 	@mkdir -p $(ECO_STAMPS)
 	$(stamp)
 
-$(ECO_BUILD)/connected.odb $(ECO_BUILD)/connected.def $(ECO_BUILD)/changed_nets.txt &: $(ECO_STAMPS)/connect.hash
+$(ECO_BUILD)/connected.odb $(ECO_BUILD)/connected.def $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/upper_nets.txt &: $(ECO_STAMPS)/connect.hash
 	$(call run_stage,eco_connect,ECO_DIR=$(ECO_DIR) ECO_BUILD=$(ECO_BUILD) $(PNR_CMD) flow/drain_eco.tcl)
 
 # route the changed nets and splice their wiring into the layout
-# The mask comparison runs on the spliced layout before the final one is
-# written, so a change it does not allow leaves no final layout behind. New
-# wires end at M5. A net that had wires on M6 and M7 and gains a pin is routed
-# again under M6 by the router, so on V5 to M7 a listed net may lose shapes
-# and gain none; M8 and up do not change.
+# The changed nets route in two passes: first those that had no wires above
+# M5, on M2 to M5, then those that had, on M2 to M7. The mask comparison runs
+# on the spliced layout before the final one is written, so a change it does
+# not allow leaves no final layout behind: on V5 to M7 only the nets of the
+# second pass may change, and M8 and up do not change.
 ECO_CONNECTED_DEF := $(ECO_BUILD)/connected.def
 ECO_CHANGED_NETS := $(ECO_BUILD)/changed_nets.txt
+ECO_UPPER_NETS := $(ECO_BUILD)/upper_nets.txt
 ECO_FROZEN_LAYERS := V7 M8 V8 M9
-ECO_REMOVAL_LAYERS := V5 M6 V6 M7
+ECO_UPPER_LAYERS := V5 M6 V6 M7
 eco_route: $(ECO_BUILD)/final.def
 
 $(ECO_STAMPS)/route.hash: flow/eco_route.tcl flow/settings.tcl scripts/eco_splice.py scripts/def_wiring_diff.py \
-	$(ECO_CONNECTED_DEF) $(ECO_CHANGED_NETS) $(LAYOUT_DEF) $(REGFILE_LEF) FORCE
+	$(ECO_CONNECTED_DEF) $(ECO_CHANGED_NETS) $(ECO_UPPER_NETS) $(LAYOUT_DEF) $(REGFILE_LEF) FORCE
 	$(stamp)
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_STAMPS)/route.hash
-	$(call run_stage,eco_route,ECO_BUILD=$(ECO_BUILD) ECO_DEF=$(ECO_CONNECTED_DEF) ECO_NETS=$(ECO_CHANGED_NETS) $(PNR_CMD) flow/eco_route.tcl)
+	$(call run_stage,eco_route,ECO_BUILD=$(ECO_BUILD) ECO_DEF=$(ECO_CONNECTED_DEF) ECO_NETS=$(ECO_CHANGED_NETS) \
+		ECO_UPPER_NETS=$(ECO_UPPER_NETS) $(PNR_CMD) flow/eco_route.tcl)
+	grep -v -x -F -f $(ECO_UPPER_NETS) $(ECO_CHANGED_NETS) > $(ECO_BUILD)/lower_nets.txt
 	$(call run_stage,eco_splice,python3 scripts/eco_splice.py --eco-def $(ECO_CONNECTED_DEF) --routed-def $(ECO_BUILD)/eco_scratch.def \
-		--nets $(ECO_CHANGED_NETS) --output $(ECO_BUILD)/eco_spliced.def)
+		--nets $(ECO_BUILD)/lower_nets.txt --output $(ECO_BUILD)/eco_spliced_lower.def)
+	$(call run_stage,eco_splice_upper,python3 scripts/eco_splice.py --eco-def $(ECO_BUILD)/eco_spliced_lower.def \
+		--routed-def $(ECO_BUILD)/eco_scratch_upper.def --nets $(ECO_UPPER_NETS) --output $(ECO_BUILD)/eco_spliced.def)
 	$(call run_stage,eco_masks,python3 scripts/def_wiring_diff.py --before $(LAYOUT_DEF) --after $(ECO_BUILD)/eco_spliced.def \
 		--lef $(TECH_LEF) --nets $(ECO_CHANGED_NETS) --frozen $(ECO_FROZEN_LAYERS) \
-		--removal-only $(ECO_REMOVAL_LAYERS))
+		--upper-layers $(ECO_UPPER_LAYERS) --upper-nets $(ECO_UPPER_NETS))
 	$(call run_stage,eco_final,ECO_BUILD=$(ECO_BUILD) ECO_NETS=$(ECO_CHANGED_NETS) ECO_SPLICED_DEF=$(ECO_BUILD)/eco_spliced.def \
 		$(PNR_CMD) flow/eco_route.tcl)
 

@@ -155,11 +155,40 @@ if {[llength $undriven] > 0} {
 # remove the wiring of every net that lost a pin
 # A net that only gains loads keeps its wiring, and the router adds the new
 # branches to it, so its upper layers stay as they are.
+# The changed nets with wires above M5 are listed apart, since the ECO's
+# route takes them again on M2 to M7 after all other changed nets.
+set upper_channel [open $eco_build/upper_nets.txt w]
+set upper 0
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set top_level [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
 set channel [open $eco_build/changed_nets.txt w]
 set destroyed 0
 foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]
     set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set above 0
+        $iterator begin $wire
+        while {!$above && [$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > $top_level} {
+                set above 1
+            }
+        }
+        if {$above} {
+            puts $upper_channel $name
+            incr upper
+        }
+    }
     if {$wire ne "NULL" && [dict exists $lost $name]} {
         odb::dbWire_destroy $wire
         incr destroyed
@@ -167,7 +196,9 @@ foreach name [lsort [dict keys $changed]] {
     puts $channel $name
 }
 close $channel
+close $upper_channel
 puts "drain_eco: [dict size $changed] nets changed, listed in $eco_build/changed_nets.txt"
+puts "drain_eco: $upper of them have wires above M5, listed in $eco_build/upper_nets.txt"
 puts "drain_eco: $destroyed nets lost a pin and are routed again, the others keep their wiring"
 
 write_db $eco_build/connected.odb

@@ -208,19 +208,31 @@ if {![info exists ::env(ECO_DEF)]} {
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 
+# read the list of nets that had wires above M5
+if {![info exists ::env(ECO_UPPER_NETS)]} {
+    error "eco route: ECO_UPPER_NETS must name the list of changed nets with wires above M5"
+}
+set channel [open $::env(ECO_UPPER_NETS)]
+set upper {}
+foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    if {$name ni $listed} {
+        error "eco route: $name is in $::env(ECO_UPPER_NETS) but not in $::env(ECO_NETS)"
+    }
+    lappend upper $name
+}
+close $channel
+set lower [lmap name $listed {expr {$name in $upper ? [continue] : $name}}]
+puts "eco route: [llength $lower] listed nets routed on M2 to M5, then [llength $upper] that had wires above M5 on M2 to M7"
+
 # check the listed nets
 # A listed net that comes with wiring, one that only gains pins, keeps it as
-# a start for the router. Global and detailed routes both end at M5. The
-# router drops a kept net's wires above M5 and routes that net again under
-# M6: with the detailed route reaching M7 instead, it still rerouted the kept
-# nets' M6 and M7 wires and took M6 for new nets as well, and with the kept
-# wires held as the net's own fixed shapes it found no way into the net's
-# pins under them. The mask comparison below lists the nets whose wires
-# above M5 go.
+# a start for the router.
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
-set top_layer [[ord::get_db_tech] findLayer M5]
-set kept_above 0
 foreach name $listed {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -240,20 +252,94 @@ foreach name $listed {
             if {$layer ni $layers} {
                 lappend layers $layer
             }
-            if {[$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
-                set kept_above 1
-            }
         }
     }
     puts "eco route: listed net $name keeps its wiring on [lsort [lmap layer $layers {$layer getName}]]"
-    if {$kept_above} {
-        puts "eco route: listed net $name has wires above [$top_layer getName], which the router drops"
-        set kept_above 0
+}
+
+# hold a net's wiring as special wiring
+# The router moves regular wires to make way, whatever their type, but
+# routes around special shapes.
+proc hold_net {net} {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set wire [$net getWire]
+    set count 0
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net FIXED]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set origin [$via getBBox]
+                odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+            incr count
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    return $count
+}
+
+# route the nets that are not held, globally and in detail
+# The detailed route starts with M2 as the lowest layer, as in the main
+# route. A spare's pin can sit under held M2 wires with one free track shared
+# by its neighbours' pins, and M2 alone then has no legal access, so further
+# calls free M1 for short jogs. Each goes on from the wires of the one
+# before, at most six times, while violations remain.
+proc route_pass {name top report} {
+    set_routing_layers -signal M2-$top -clock M2-$top
+    global_route -congestion_iterations 100 -verbose
+    file delete -force $report
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -via_in_pin_bottom_layer M4 \
+        -output_drc $report -verbose 1
+    set violations [drc_count $report]
+    puts "eco route: $name: $violations router DRC violations with M2 as the lowest layer"
+    set passes 0
+    while {$violations && $passes < 6} {
+        incr passes
+        file delete -force $report
+        detailed_route -bottom_routing_layer M1 -top_routing_layer $top -via_in_pin_bottom_layer M4 \
+            -output_drc $report -verbose 1
+        set violations [drc_count $report]
+        puts "eco route: $name: $violations router DRC violations with M1 as the lowest layer, call $passes"
+    }
+    if {$violations} {
+        error "eco route: $name: $violations violations, see $report"
     }
 }
 
-# Hold every other net as special wiring. The router moves regular wires
-# to make way, whatever their type, but routes around special shapes.
+# report the layers of routed nets
+proc report_layers {block names label} {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set layer_length [dict create]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {![$shape isVia]} {
+                dict incr layer_length [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+            }
+        }
+    }
+    foreach layer [lsort [dict keys $layer_length]] {
+        puts [format "eco route: %s: %s %.2f um of wire" $label $layer \
+            [expr {double([dict get $layer_length $layer]) / [$block getDbUnitsPerMicron]}]]
+    }
+}
+
+# hold every net that is not listed
 set start [clock milliseconds]
 set held_nets 0
 set held_shapes 0
@@ -261,92 +347,40 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $listed} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            error "eco route: net [$net getName] has pins but no wiring and is not listed"
-        }
-        $net setSpecial
-        continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco route: net [$net getName] has pins but no wiring and is not listed"
     }
-    set swire [odb::dbSWire_create $net FIXED]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        set box [$shape getBox]
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set origin [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-        incr held_shapes
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
+    incr held_shapes [hold_net $net]
     incr held_nets
 }
 puts "eco route: $held_nets nets held with $held_shapes shapes in [expr {[clock milliseconds] - $start}] ms"
 
-# route the listed nets globally on M2 to M5
-# No new wire reaches M6 or above.
-set_routing_layers -signal M2-M5 -clock M2-M5
-global_route -congestion_iterations 100 -verbose
-
-# route in detail with M2 as the lowest layer, as in the main route
-set drc_report $eco_build/reports/eco_route_drc.rpt
-file delete -force $drc_report
-puts "eco route: detailed route up to [$top_layer getName]"
-detailed_route -bottom_routing_layer M2 -top_routing_layer [$top_layer getName] \
-    -via_in_pin_bottom_layer M4 \
-    -output_drc $drc_report -verbose 1
-set violations [drc_count $drc_report]
-puts "eco route: $violations router DRC violations with M2 as the lowest layer"
-
-# free M1 where M2 leaves no way in
-# A spare's pin can sit under held M2 wires with one free track shared by
-# its neighbours' pins, and M2 alone then has no legal access. The second
-# call goes on from the wires of the first with M1 free for short jogs.
-# Each further call goes on from the wires of the one before, so the calls
-# repeat, at most six times, while violations remain.
-set passes 0
-while {$violations && $passes < 6} {
-    incr passes
-    file delete -force $drc_report
-    detailed_route -bottom_routing_layer M1 -top_routing_layer [$top_layer getName] \
-        -via_in_pin_bottom_layer M4 \
-        -output_drc $drc_report -verbose 1
-    set violations [drc_count $drc_report]
-    puts "eco route: $violations router DRC violations with M1 as the lowest layer, call $passes"
-}
-
-# check the route
-if {$violations} {
-    error "eco route: $violations violations, see $drc_report"
-}
-check_opens $block $listed
-
-# report the layers of the listed nets
-set layer_length [dict create]
-foreach name $listed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {![$shape isVia]} {
-            dict incr layer_length [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
-        }
+# first pass: every listed net on M2 to M5
+# The nets that had wires above M5 take part, so that the others leave room
+# at their pins; their wires of this pass are then dropped, before the
+# scratch layout of this pass is written.
+route_pass "first pass" M5 $eco_build/reports/eco_route_drc.rpt
+check_opens $block $lower
+report_layers $block $lower "first pass"
+foreach name $upper {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-dict for {layer length} $layer_length {
-    puts [format "eco route: %s %.2f um of wire on the listed nets" $layer [expr {double($length) / [$block getDbUnitsPerMicron]}]]
-}
-
-# save the scratch layout for the splice
 write_def $eco_build/eco_scratch.def
 puts "eco route: wrote $eco_build/eco_scratch.def"
+
+# second pass: the nets that had wires above M5, again on M2 to M7
+# Every other listed net is held, so only these nets reach M6 and M7, as
+# they did in the layout the ECO starts from.
+foreach name $lower {
+    hold_net [$block findNet $name]
+}
+route_pass "second pass" M7 $eco_build/reports/eco_route_upper_drc.rpt
+check_opens $block $upper
+report_layers $block $upper "second pass"
+
+# save the second pass for the splice
+write_def $eco_build/eco_scratch_upper.def
+puts "eco route: wrote $eco_build/eco_scratch_upper.def"

@@ -285,11 +285,14 @@ def compare(args):
     tech = read_tech(args.lef)
     order = tech[0]
     frozen = set(args.frozen)
-    removal_only = set(args.removal_only)
-    unknown = (frozen | removal_only) - set(order)
+    upper_layers = set(args.upper_layers)
+    unknown = (frozen | upper_layers) - set(order)
     if unknown:
         raise DefError(f"unknown layers {' '.join(sorted(unknown))}")
     listed = {plain(name) for name in read_listed(args.nets)} if args.nets else set()
+    upper_nets = {plain(name) for name in read_listed(args.upper_nets)} if args.upper_nets else set()
+    if upper_layers and not upper_nets:
+        raise DefError("--upper-layers needs --upper-nets")
 
     before_lines = read_lines(args.before)
     after_lines = read_lines(args.after)
@@ -327,9 +330,7 @@ def compare(args):
             status += ", new"
         elif key not in after:
             status += ", removed"
-        # shapes drawn anew on a layer where a net may only lose shapes
-        added = {layer for layer in changed & removal_only if shapes[1].get(layer, Counter()) - shapes[0].get(layer, Counter())}
-        rows.append((key, status, changed, set(shapes[0]), set(shapes[1]), added))
+        rows.append((key, status, changed, set(shapes[0]), set(shapes[1])))
 
     # list the nets with changed wiring
     faults = []
@@ -337,7 +338,7 @@ def compare(args):
     if rows:
         width = max(len(key[1]) for key, *_ in rows) + 2
         print(f"{'net':<{width}}{'section':<13}{'status':<20}layers changed / before / after")
-        for key, status, changed, layers_before, layers_after, added in rows:
+        for key, status, changed, layers_before, layers_after in rows:
             print(f"{key[1]:<{width}}{key[0]:<13}{status:<20}{layer_list(changed, order)} / "
                   f"{layer_list(layers_before, order)} / {layer_list(layers_after, order)}")
             if key[1] not in listed:
@@ -345,12 +346,13 @@ def compare(args):
             hit = changed & frozen
             if hit:
                 faults.append(f"net {key[1]} changed on frozen layers {layer_list(hit, order)}")
-            if added:
-                faults.append(f"net {key[1]} gained shapes on layers where it may only lose them: {layer_list(added, order)}")
+            hit = changed & upper_layers
+            if hit and key[1] not in upper_nets:
+                faults.append(f"net {key[1]} changed on {layer_list(hit, order)}, where only the upper nets may change")
     for layer in order:
-        if layer in removal_only:
+        if layer in upper_layers:
             nets = sum(1 for row in rows if layer in row[2])
-            print(f"def wiring diff: {layer} {'unchanged' if nets == 0 else f'shapes removed only, nets: {nets}'}")
+            print(f"def wiring diff: {layer} {'unchanged' if nets == 0 else f'changed on upper nets only, nets: {nets}'}")
         if layer in frozen:
             nets = sum(1 for row in rows if layer in row[2])
             print(f"def wiring diff: {layer} {'unchanged' if nets == 0 else f'changed, nets: {nets}'}")
@@ -384,7 +386,8 @@ def main():
     parser.add_argument("--lef", required=True, action="append", help="LEF with the layers and vias, repeatable")
     parser.add_argument("--nets", help="nets that may change, one name a line")
     parser.add_argument("--frozen", nargs="*", default=[], help="layers on which no net may change")
-    parser.add_argument("--removal-only", nargs="*", default=[], help="layers on which a net may only lose shapes")
+    parser.add_argument("--upper-layers", nargs="*", default=[], help="layers on which only the upper nets may change")
+    parser.add_argument("--upper-nets", help="nets that had wires on the upper layers, one name a line")
     args = parser.parse_args()
     try:
         status = compare(args)

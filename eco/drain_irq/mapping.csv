@@ -95,9 +95,8 @@ spare_c52_inv_1,INVx1_ASAP7_75t_R,no IRQ_ENABLE read for clusters c53 and c54,A=
 spare_c52_inv_0,INVx1_ASAP7_75t_R,no IRQ_STATUS read for clusters c53 and c54,A=_020942_,Y=eco_address_2_n_e,,,
 spare_c49_xor2_0,XOR2x1_ASAP7_75t_R,drain flag of stream 1 for cluster c53 (buffer with B on the tie),A=eco_drain_status_1 B=spare_c49_low,Y=eco_drain_status_1_e,,,
 spare_c50_buf_0,BUFx2_ASAP7_75t_R,drain enable of stream 1 for cluster c53,A=eco_drain_enable_1,Y=eco_drain_enable_1_e,,,
-spare_c52_nand2_1,NAND2x1_ASAP7_75t_R,stream 0 is idle (inverter with both inputs joined) for cluster c50 and the STATUS read,A=eco_busy_0 B=eco_busy_0,Y=eco_idle_0,,,
-spare_c52_nand2_0,NAND2x1_ASAP7_75t_R,stream 1 is idle (inverter with both inputs joined) for cluster c49 and the STATUS read,A=eco_busy_1 B=eco_busy_1,Y=eco_idle_1,,,
-spare_c54_buf_0,BUFx2_ASAP7_75t_R,stream 3 is idle for the STATUS read,A=net10733,Y=eco_idle_3,,,
+spare_c52_nand2_1,NAND2x1_ASAP7_75t_R,stream 0 is idle (inverter with both inputs joined) for cluster c50,A=eco_busy_0 B=eco_busy_0,Y=eco_idle_0,,,
+spare_c52_nand2_0,NAND2x1_ASAP7_75t_R,stream 1 is idle (inverter with both inputs joined) for cluster c49,A=eco_busy_1 B=eco_busy_1,Y=eco_idle_1,,,
 spare_c53_xor2_0,XOR2x1_ASAP7_75t_R,stored idle value of stream 1 (inverted) for cluster c49 (buffer with B on the tie),A=eco_idle_prev_n_1 B=spare_c53_low,Y=eco_idle_prev_n_1_w,,,
 spare_c52_aoi22_0,AOI22x1_ASAP7_75t_R,stored idle value of stream 0 towards cluster c50 (inverter with A1 and A2 joined and B on the tie),A1=eco_idle_prev_n_0 A2=eco_idle_prev_n_0 B1=spare_c52_low B2=spare_c52_low,Y=eco_idle_prev_0,,,
 spare_c52_nor2_0,NOR2x1_ASAP7_75t_R,stored idle value of stream 0 (inverted) for cluster c50 (inverter with both inputs joined),A=eco_idle_prev_0 B=eco_idle_prev_0,Y=eco_idle_prev_n_0_w,,,

@@ -6,9 +6,3 @@ u_config.global_pick[7]$_DFF_P_,D,_033539_,eco_global_word_7,register bit 7 take
 _079181_,C2,_021109_,eco_irq_term_23,the interrupt sum takes every enabled drain flag beside the overrun terms of streams 2 and 3
 u_config.global_pick[25]$_DFF_P_,D,net11536,net8557,CAPABILITY version 2: bit 25 takes the decode of address 0x000
 u_config.global_pick[24]$_DFF_P_,D,net8557,net11536,CAPABILITY version 2: bit 24 takes the tie of bit 25
-_099603_,A1,net11314,eco_idle_0,the STATUS read of stream 0 takes the idle state through cluster c52
-_100028_,A3,net11314,eco_idle_0,the STATUS read of stream 0 takes the idle state through cluster c52
-_099608_,A1,net10676,eco_idle_1,the STATUS read of stream 1 takes the idle state through cluster c52
-_100028_,B3,net10676,eco_idle_1,the STATUS read of stream 1 takes the idle state through cluster c52
-_091952_,A1,net10733,eco_idle_3,the STATUS read of stream 3 takes the idle state through cluster c54
-_092639_,A,net10733,eco_idle_3,the STATUS read of stream 3 takes the idle state through cluster c54
