@@ -366,3 +366,70 @@ the 386 signal pins of that abstract is a single rectangle on a track.
        20 um of Manhattan wire of a cluster.
      - the derivation and cluster list in the specification, and the spare count by
        cluster on route_21
+
+Release 1.3 drain interrupt ECO
+-------------------------------
+
+Release 1.3 adds the drain interrupt as a metal-only change on the routed layout of
+release 1.2. The findings below were raised against its plan before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1. Twelve flops cannot each join a different chain near the configuration unit
+     - The chains are slabs of equal flop count cut by x, 15 to 20 um wide in the
+       centre, so the clusters near the configuration registers reach two or three
+       chains. Splicing locally gives chains of 1,473 and 1,479 flops, and reaching
+       every chain needs legs of 170 to 250 um on x1 drivers. Chain 0 also carries the
+       ``pclk`` run, and no cluster holds a lockup latch.
+     - high
+     - Each flop is spliced into the chain that passes its cluster, inside the ``clk``
+       run, and runs of flops move across slab boundaries to restore the balance, three
+       ``SI`` pins a move. Every cut scan net is a line of the ECO's table, and the scan
+       flush traces the chains again.
+     - the chain trace and scan flush of the ECO's layout (``make eco_scan_flush``) and
+       the floorplan check's chain item (``make eco_check_layout``), 12 chains of 1,474
+       and 1,475 flops
+   * - E2. The project's own checks reject every used spare
+     - The floorplan check holds every input of every ``spare_*`` cell on its tie, and
+       both it and the chain trace fail on a spare flop on a chain. The integration
+       notes renamed a used flop, which the base-layer comparison counts as a removed
+       and an added cell.
+     - high
+     - The used spares keep their names. The floorplan check, chain trace, clock checks
+       and clock report take the ECO's table, hold a listed spare as a functional cell
+       on its listed chain, position and leaf, and hold every unlisted spare to its tie.
+       Without the table they give release 1.2's results. The integration notes are
+       corrected.
+     - the checks on the ECO's layout with the table and on route_21 without it, and the
+       failing trials of ``make eco_check_floorplan_test`` and ``make
+       eco_clock_checks_test`` (an unlisted spare off its tie, a listed flop off its
+       chain or place)
+   * - E3. The frozen layer list and the rerouted-net goal fail by construction
+     - Every used cluster's tie net loses pins, and so do the nets of rewired gates, so
+       more nets change than the table connects. A detailed route in place moves
+       neighbours and the clock trunks on M6 and M7.
+     - medium
+     - The ECO stage lists every net whose pins change, and the goal on rerouted nets is
+       bounded by that list. The listed nets are routed in a session of their own with
+       every other net held as fixed special wiring, and their wiring is spliced back. A
+       net that only gains loads keeps its wiring.
+     - the ECO's sign-off: the frozen check with its layers and the rerouted-net goal,
+       and the mask comparison of the ECO stage
+   * - E4. Twelve new sinks on one leaf move the tree, which metal cannot rebalance
+     - An ungated leaf buffer drives at most 12 registers within 30 um. Twelve sinks 40
+       to 100 um apart on one leaf add tens of fF, so every register on it clocks later
+       and hold at FF shrinks. The tree was balanced by Vt swaps, which change the
+       implant masks.
+     - medium
+     - One new flop a leaf, two on the only leaf near cluster c49, each on the nearest
+       ungated leaf at eight stages. The table names each flop's leaf.
+     - the clock report of the ECO's layout (``make eco_report_clock``) and the
+       comparison of every register on the touched leaves with route_21 at SS and FF in
+       the release record

@@ -626,14 +626,20 @@ To use a spare flop as a register, do the following.
    ungated leaf (``clock_leaf_*_out``) for a free-running register. Leaf nets drive at most 16 gated or 12 ungated registers, and
    one more flop adds about 0.6 fF. Time the leaf's skew and slew again at SS, TT and FF
    after the change.
-3. Connect ``SE`` to ``scan_en`` (any net of its buffer tree), then take the shortest
-   chain and splice the flop in: cut the net from one of its flops' ``QN`` to the next
-   flop's ``SI``, take it to the spare's ``SI``, and take the spare's ``QN`` to the next
-   flop's ``SI``. The chains stay within one flop of each other, and the chain's output
-   turns over, because the flop inverts. Update the test patterns and the chain table.
-4. Rename the flop out of ``spare_*``, which changes no mask. The floorplan check then
-   counts it as a flop that must be on a chain, and reports its cluster as one flop
-   short until the spare settings are changed with the layout.
+3. Connect ``SE`` to ``scan_en`` (any net of its buffer tree) and splice the flop into
+   the chain that passes its cluster, inside the run of the flop's clock: cut the net
+   from one flop's ``QN`` to the next flop's ``SI``, take it to the spare's ``SI``, and
+   take the spare's ``QN`` to the next flop's ``SI``. The chain's output turns over,
+   because the flop inverts. Where the chains then differ by more than one flop, move
+   runs of flops into the neighbouring chain where two slabs meet, as the drain
+   interrupt ECO does (specification, section "Drain interrupt ECO"). Update the test
+   patterns and the chain table.
+4. Keep the flop's name. The base layers are compared cell by cell, and a renamed cell
+   counts as one removed and one added. List every used spare in the change's table
+   (``eco/<change>/cells.csv``) instead, and give the table to the floorplan check, the
+   chain trace, the clock checks and the clock report, which then hold a listed spare as
+   a functional cell that must be on its chain and clock leaf, and every other spare to
+   its tie.
 
 To use the spare clock gate, connect ``SE`` to ``scan_en``, ``CLK`` to the clock net at
 the level of the gate it copies, and ``ENA`` to the new enable. The clock check then

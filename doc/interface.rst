@@ -123,7 +123,7 @@ on the rising edge of their clock.
      - 1
      - out
      - ``pclk``
-     - high while any enabled overrun flag is set
+     - high while any enabled overrun or drain flag is set
    * - ``scan_en``
      - 1
      - in
@@ -175,7 +175,7 @@ Global registers
    * - 0x000
      - ``CAPABILITY``
      - read
-     - 7:0 lane count (2 or 4), 15:8 stream count (4), 23:16 bank count (16), 31:24 version (1)
+     - 7:0 lane count (2 or 4), 15:8 stream count (4), 23:16 bank count (16), 31:24 version (2)
    * - 0x004
      - ``STATUS``
      - read
@@ -183,11 +183,32 @@ Global registers
    * - 0x008
      - ``IRQ_STATUS``
      - read, write 1 to clear
-     - 3:0 overrun flag of stream s
+     - 3:0 overrun flag of stream s, 7:4 drain flag of stream s
    * - 0x00C
      - ``IRQ_ENABLE``
      - read, write
-     - 3:0 overrun flag of stream s drives ``apb_irq``
+     - 3:0 overrun flag of stream s drives ``apb_irq``, 7:4 drain flag of stream s drives ``apb_irq``
+
+Drain interrupt
+~~~~~~~~~~~~~~~
+
+The drain flag of a stream tells software that the stream has become idle, so that it
+can reprogram the stream after a disable without polling ``STATUS``. The flag is set in
+the ``clk`` cycle after the stream's idle condition, the one that ``STATUS`` bits 3:0
+show, goes from false to true. It is set on that rise only. A stream that stays idle sets
+it once, and a write of ``CONTROL`` with enable 0 to a stream that is already idle sets
+nothing. A stream becomes idle when the last symbol that it holds has left the lanes, so
+beats of that symbol can still wait in the output FIFO when the flag rises.
+
+A write of 1 to a bit of ``IRQ_STATUS`` 7:4 clears that flag. A set and a clear of one
+flag in the same ``clk`` cycle leave it set, as for the overrun flags. The flags and
+their enables are held in the core and reach ``apb_irq`` through the same synchronizer
+as the overrun flags.
+
+Release 1.2 implements version 1 of the registers, in which ``CAPABILITY`` 31:24 reads
+1, bits 7:4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 and writes to them have no
+effect, and ``apb_irq`` follows the overrun flags alone. Release 1.3 implements version
+2, as this document gives it.
 
 Stream registers
 ~~~~~~~~~~~~~~~~
@@ -300,9 +321,10 @@ Core reset alone (``rst_n``)
 
 The core domain is reset synchronously, two ``clk`` edges after ``rst_n`` falls, and
 leaves reset two ``clk`` edges after it rises. In reset every stream is disabled, its
-settings, prefix table, counters and flags are cleared, every held symbol is dropped,
+settings, prefix table, counters, flags and interrupt enables are cleared, every held symbol is dropped,
 ``fft_valid`` is low and ``ing_valid`` is ignored. The coefficient memory keeps its
-contents. ``FCW`` reads 0 and ``REGION`` reads base 0 and count 0 after reset.
+contents. ``FCW`` reads 0 and ``REGION`` reads base 0 and count 0 after reset. Every stream is
+idle in reset, and leaving reset sets no drain flag.
 
 The APB side holds a synchronized copy of the core reset. The copy rises two to three
 ``pclk`` cycles after ``rst_n`` falls and falls two to three ``pclk`` cycles after ``rst_n``
@@ -319,8 +341,9 @@ APB reset alone (``presetn``)
 The APB domain is reset synchronously, two ``pclk`` edges after ``presetn`` falls, and
 leaves reset two ``pclk`` edges after it rises. While it is in reset and for three further
 ``pclk`` cycles after that, ``apb_pready`` is low, ``apb_pslverr`` is low and ``apb_irq``
-is low. The core keeps streaming with its settings, and ``IRQ_ENABLE``, which is held in
-the core, keeps its value. A write that the core had already started when ``presetn``
+is low. The core keeps streaming with its settings, and ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+which are held in the core, keep their values. A flag that rises while the APB domain is
+in reset is kept. A write that the core had already started when ``presetn``
 fell is either carried out in full or not at all.
 
 Reads and writes that meet
@@ -339,6 +362,8 @@ Reads and writes that meet
      - cannot meet, because the write is refused unless the stream is idle, and an idle stream has no read in flight
    * - a stream register: an APB write and the stream's symbol timing
      - ``FCW`` takes effect at the next symbol start; ``FORMAT``, ``REGION`` and the prefix table cannot change while the stream is not idle
+   * - a drain or overrun flag: its set and a write of 1 to clear it in one ``clk`` cycle
+     - the flag stays set
    * - an APB access and a core reset
      - as given under "Core reset alone"
    * - an APB access and an APB reset

@@ -32,6 +32,44 @@ picture from the final DEF (`make floorplan_picture`). The routed layout is in
 | 1.1 | 098c680 | route_20 | every memory clock gated by its access; each register cluster of a clock gate on a copy of the gate and a leaf buffer, which cut the clock network's power |
 | 1.0 | 5f627c3 | route_19 | first release |
 
+### Release 1.3, in progress: the drain interrupt as a metal-only ECO on release 1.2
+
+Not released and not signed off. The drain interrupt of register interface
+version 2 (interface document, section "Drain interrupt") is built as a
+metal-only change on route_21: `make eco` rebuilds route_21 if needed, connects
+95 spare cells and moves 52 pins from the tables in `eco/drain_irq/`, routes
+the 196 changed nets again with every other net held, splices their wiring
+back and writes `build/drain_irq/final.gds`. Its sign-off configuration is
+`signoff/pisces_rsb_drain_irq.toml`; `make eco_bench` runs the patched
+testbench on the patched RTL. Release 1.2 builds and signs off as before.
+
+State at commit 863b72d and the documentation commit after it, from partial
+sign-off runs (`--only`) of the ECO configuration on the working build:
+
+- Closed: the ECO stage runs from committed files with zero router
+  violations; the frozen check passes with ports, pins, pin order, outline,
+  base layers and V7 to M9 kept; the sign-off's equiv and rtl checks passed on
+  an earlier mapping of the ECO (equiv a full proof, rtl with 1,467 of 55,928
+  points on random cycles), not yet on the final one.
+- Open, target miss: V5 to M7 change on six nets (net10676, net10677,
+  net10733, net11314, net6926, net8557) that had long wires there and change
+  pins. Three routes kept M6 and M7 frozen and failed: all changed nets
+  routed up to M7 (29 nets changed on M6/M7), routed up to M5 (the router drops
+  the six nets' upper wires, and the STATUS read paths through them then miss
+  setup by up to 227 ps at SS), and the six nets' wires held as their own fixed
+  shapes (the router then finds no access to their pins). The stage now routes
+  those six nets again on M2 to M7 after the others.
+- Open, failing: setup at SS in the functional mode, -317.9 ps on the drain
+  interrupt path from the stream 1 drain flag to `core_irq`, 13 endpoints;
+  max slew at SS on 12 spare-cell pins (worst 0.435 ns against 0.32 ns);
+  hold is +2.8 ps (route_21 +9.0 ps). The interrupt sum crosses four clusters
+  and needs restructuring onto nearer spares.
+- Not run on the final ECO layout: the whole sign-off, the views and their
+  check, the own checks (floorplan and chain checks with the ECO table, scan
+  flush, clock report, gate-level bench on the final netlist), DRC, the
+  release run, and the run record. `make signoff` and CI do not yet cover
+  the ECO.
+
 Release 1.2 leaves the RTL, the outline, the macros, the grid and the clock
 structure of 1.1 as they are. The flow places the pins from a table of 1.1's
 abstract and adds the spare cells after global placement (commit 0e6205a), and
