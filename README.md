@@ -55,8 +55,9 @@ sign-off runs (`--only`) of the ECO configuration on the working build:
   net10733, net11314, net6926, net8557) that had long wires there and change
   pins. Three routes kept M6 and M7 frozen and failed: all changed nets
   routed up to M7 (29 nets changed on M6/M7), routed up to M5 (the router drops
-  the six nets' upper wires, and the STATUS read paths through them then miss
-  setup by up to 227 ps at SS), and the six nets' wires held as their own fixed
+  the six nets' upper wires and routes them on M2 to M5, where their loads saw
+  slews up to 0.41 ns at SS; with their STATUS read loads moved behind spare
+  gates as well, those paths missed setup by up to 227 ps), and the six nets' wires held as their own fixed
   shapes (the router then finds no access to their pins). The stage now routes
   those six nets again on M2 to M7 after the others.
 - Open, failing: setup at SS in the functional mode, -317.9 ps on the drain
