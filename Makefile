@@ -457,8 +457,20 @@ ECO_VIEW_FILES := $(addprefix $(ECO_BUILD)/views/pisces_rsb,.lef _ss.lib _tt.lib
 ECO_BUILT_FILES := $(addprefix $(ECO_BUILD)/views/pisces_rsb,.v _pg.v _ss.spef _tt.spef _ff.spef)
 eco_views: $(ECO_VIEW_FILES)
 
-$(ECO_VIEW_FILES) $(ECO_BUILT_FILES) &: $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def
+# The ECO's layout is read back from DEF, which lists the supply pins first:
+# its abstract takes the pin order of the committed abstract of release 1.1.
+$(ECO_VIEW_FILES) $(ECO_BUILT_FILES) &: $(VIEW_SCRIPTS) scripts/lef_pin_order.py views/pisces_rsb.lef constraints/func.sdc \
+		constraints/shift.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def
 	$(call write_views,$(ECO_BUILD),_eco)
+	python3 scripts/lef_pin_order.py --input $(ECO_BUILD)/views/pisces_rsb.lef --reference views/pisces_rsb.lef \
+		--output $(ECO_BUILD)/views/pisces_rsb.lef.ordered
+	mv $(ECO_BUILD)/views/pisces_rsb.lef.ordered $(ECO_BUILD)/views/pisces_rsb.lef
+
+# the ECO's abstract must equal the committed one of release 1.1 byte for byte
+.PHONY: eco_lef_check
+eco_lef_check: $(ECO_BUILD)/views/pisces_rsb.lef
+	cmp $(ECO_BUILD)/views/pisces_rsb.lef views/pisces_rsb.lef
+	@echo "eco_lef_check: the ECO's abstract equals views/pisces_rsb.lef"
 
 # own checks of the ECO's layout
 # They take the ECO's table, which lists the spare cells in use. A listed
@@ -509,7 +521,7 @@ eco_gate_bench: $(ECO_NETLIST) $(ECO_DESIGN)
 
 eco_checks:
 	@status=0; \
-	$(MAKE) -k eco_check_layout eco_scan_flush eco_xcheck eco_equiv eco_report_clock eco_gate_bench || status=1; \
+	$(MAKE) -k eco_check_layout eco_scan_flush eco_xcheck eco_equiv eco_report_clock eco_gate_bench eco_lef_check || status=1; \
 	exit $$status
 
 # testbench of the ECO on its patched RTL, every test with its default seed
@@ -529,20 +541,27 @@ eco_bench: $(ECO_DESIGN)
 # the early run, and the final netlist to the RTL by the own equivalence run
 # beside the sign-off's.
 SIGNOFF_CONFIG := signoff/pisces_rsb.toml
+ECO_SIGNOFF_CONFIG := signoff/pisces_rsb_drain_irq.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_LAYOUT := placement,macros,grid,routing,slack,equiv
+CI_ECO_FUNCTION := lock,design,bench,coverage,mutants,faults
+CI_ECO_LAYOUT := frozen,equiv,rtl
 
 ci:
 	@echo "ci: functional checks and the flow side by side"
 	@mkdir -p build
-	@( signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc ) & \
+	@( signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc; \
+	  { $(MAKE) eco_src && signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_FUNCTION) -j 6 --out build/signoff/ci_eco_function; } \
+	  > build/ci_eco_function.log 2>&1; echo $$? > build/ci_eco_function.rc ) & \
 	$(MAKE) final gds; flow_rc=$$?; \
 	wait; \
 	tail -25 build/ci_function.log; \
+	tail -25 build/ci_eco_function.log; \
 	test $$flow_rc -eq 0 || { echo "ci: flow failed"; exit 1; }; \
-	test "$$(cat build/ci_function.rc)" -eq 0 || { echo "ci: functional checks failed"; exit 1; }
+	test "$$(cat build/ci_function.rc)" -eq 0 || { echo "ci: functional checks failed"; exit 1; }; \
+	test "$$(cat build/ci_eco_function.rc)" -eq 0 || { echo "ci: functional checks of the drain interrupt ECO failed"; exit 1; }
 	@echo "ci: early sign-off of the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/ci_early
 	@echo "ci: sign-off checks of the routed layout"
@@ -553,18 +572,27 @@ ci:
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	@echo "ci: testbench at two lanes"
 	$(MAKE) bench_two_lanes
+	@echo "ci: drain interrupt ECO on the routed layout, with its frozen and equivalence checks"
+	$(MAKE) eco eco_synth $(ECO_NETLIST)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_LAYOUT) -j 8 --out build/signoff/ci_eco_layout
+	$(MAKE) eco_equiv
 	@echo "ci: every check passed"
 
 # full sign-off from a clean build, with the project's own checks
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
+# Release 1.2 and its drain interrupt ECO (release 1.3) are both rebuilt,
+# checked by the own checks and signed off, one sign-off after the other.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) final gds views
+	$(MAKE) eco eco_src eco_synth eco_views $(ECO_NETLIST)
 	@status=0; \
 	$(MAKE) -k scan_flush xcheck equiv NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_layout check_views || status=1; \
+	$(MAKE) -k eco_checks eco_check_floorplan_test eco_clock_checks_test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 
 clean:

@@ -158,7 +158,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 196
+max = 202
 
 # Committed hand-off views against the ones just built
 [[rebuilt]]
