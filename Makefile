@@ -495,8 +495,12 @@ eco_scan_flush: $(ECO_NETLIST) $(ECO_TABLE)
 eco_xcheck: $(ECO_NETLIST)
 	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/xcheck.sh $(ECO_NETLIST) $(ECO_BUILD)/xcheck
 
-eco_equiv: $(ECO_NETLIST) $(ECO_DESIGN)
-	$(EQUIV_RUN_CMD) $(ECO_NETLIST) $(ECO_BUILD)/equiv $(ECO_RTL)
+# The proof pairs registers by name: it reads a copy of the netlist in which
+# the used spare flops carry the names of their RTL registers.
+eco_equiv: $(ECO_NETLIST) $(ECO_DESIGN) $(ECO_BUILD)/synth.v $(ECO_TABLE) scripts/eco_register_names.py
+	python3 scripts/eco_register_names.py --netlist $(ECO_NETLIST) --synth $(ECO_BUILD)/synth.v --table $(ECO_TABLE) \
+		--output $(ECO_BUILD)/final_rtl_names.v
+	$(EQUIV_RUN_CMD) $(ECO_BUILD)/final_rtl_names.v $(ECO_BUILD)/equiv $(ECO_RTL)
 
 eco_report_clock: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF)
 	@mkdir -p $(ECO_BUILD)/reports
@@ -518,6 +522,27 @@ eco_clock_checks_test: $(ECO_BUILD)/final.odb $(ECO_TABLE) tests/flow/clock_chec
 eco_gate_bench: $(ECO_NETLIST) $(ECO_DESIGN)
 	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/gate_bench.sh $(ECO_NETLIST) $(ECO_BUILD)/gate_bench $(ECO_SRC)/model/rsb_model.sv \
 		$(ECO_SRC)/tb/pisces_rsb_tb.sv $(ECO_BENCH_RUNS)
+
+# register slack on the clock leaves that the ECO touched, before and after
+# It reads the parasitics of the two whole sign-offs (or of any runs named by
+# R21_SPEF_DIR and ECO_SPEF_DIR) and judges nothing: the figures go to the
+# run record.
+R21_SPEF_DIR ?= build/signoff/pisces_rsb/parasitics
+ECO_SPEF_DIR ?= build/signoff/pisces_rsb_drain_irq/parasitics
+ECO_LEAVES = $(shell grep -o "clock_leaf_[0-9]*_out" $(ECO_TABLE) | sort -u | paste -sd, -)
+.PHONY: eco_leaf_slack
+eco_leaf_slack: $(BUILD)/final.v $(ECO_NETLIST) $(ECO_TABLE) scripts/leaf_slack.tcl scripts/leaf_compare.py
+	@mkdir -p $(ECO_BUILD)/leaf
+	@for corner in SS FF; do \
+	    LEAF_CORNER=$$corner LEAF_OUTPUT=$(ECO_BUILD)/leaf/r21_$$corner.csv LEAF_NETLIST=$(BUILD)/final.v \
+	        LEAF_SPEF=$(R21_SPEF_DIR)/$$corner.spef LEAF_NETS=$(ECO_LEAVES) openroad -exit -no_init scripts/leaf_slack.tcl \
+	        > $(ECO_BUILD)/leaf/r21_$$corner.log 2>&1 || exit 1; \
+	    LEAF_CORNER=$$corner LEAF_OUTPUT=$(ECO_BUILD)/leaf/eco_$$corner.csv LEAF_NETLIST=$(ECO_NETLIST) \
+	        LEAF_SPEF=$(ECO_SPEF_DIR)/$$corner.spef LEAF_NETS=$(ECO_LEAVES) openroad -exit -no_init scripts/leaf_slack.tcl \
+	        > $(ECO_BUILD)/leaf/eco_$$corner.log 2>&1 || exit 1; \
+	    python3 scripts/leaf_compare.py --before $(ECO_BUILD)/leaf/r21_$$corner.csv \
+	        --after $(ECO_BUILD)/leaf/eco_$$corner.csv --corner $$corner || exit 1; \
+	done
 
 eco_checks:
 	@status=0; \

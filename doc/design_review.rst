@@ -431,5 +431,5 @@ release 1.2. The findings below were raised against its plan before the ECO was 
      - One new flop a leaf, two on the only leaf near cluster c49, each on the nearest
        ungated leaf at eight stages. The table names each flop's leaf.
      - the clock report of the ECO's layout (``make eco_report_clock``) and the
-       comparison of every register on the touched leaves with route_21 at SS and FF in
-       the release record
+       comparison of every register on the touched leaves with route_21 at SS and FF
+       (``make eco_leaf_slack``) in the release record

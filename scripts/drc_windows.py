@@ -24,6 +24,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that ran drc")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--nets-def", help="a DEF whose wiring of the nets in --nets is read")
+    parser.add_argument("--nets", help="file with one net name a line, such as an ECO's changed nets")
     parser.add_argument("--map", action="store_true",
                         help="print the die's windows, north row first: the number of draws that held each (9 for nine or more), '.' for none")
     args = parser.parse_args()
@@ -107,6 +109,15 @@ def main():
           f"{judged_total} judged markers")
     print("drc_windows: markers in rules that stock blocks break too: "
           + ", ".join(f"{rule} {count}" for rule, count in stock.most_common()))
+    if args.nets_def or args.nets:
+        if not (args.nets_def and args.nets):
+            fail("--nets-def and --nets go together")
+        crossed = net_windows(args.nets_def, args.nets, pitch_x, pitch_y, columns, rows)
+        drawn = crossed & union
+        print(f"drc_windows: {len(crossed)} windows crossed by the wiring of the nets in {args.nets}, "
+              f"{len(drawn)} of them drawn ({100.0 * len(drawn) / len(crossed):.1f}%)")
+        print("drc_windows: drawn windows crossed by the nets (column, row from the south-west): "
+              + " ".join(f"{column},{row}" for column, row in sorted(drawn)))
     unchecked = sorted(set((column, row) for column in range(columns) for row in range(rows)) - union)
     print(f"drc_windows: {len(unchecked)} windows not checked")
     if args.map:
@@ -115,6 +126,52 @@ def main():
                             for column in range(columns))
             print(f"drc_windows: map row {row:2d} {cells}")
     return 1 if judged_total else 0
+
+
+def net_windows(def_path, nets_path, pitch_x, pitch_y, columns, rows):
+    """Windows that the routed segments of the listed nets pass through."""
+    names = set(line.strip() for line in open(nets_path) if line.strip())
+    if not names:
+        fail(f"no nets in {nets_path}")
+    text = open(def_path).read()
+    units = float(text.split("UNITS DISTANCE MICRONS", 1)[1].split(";", 1)[0])
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    windows = set()
+    found = set()
+    for entry in section.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in names:
+            continue
+        found.add(words[1])
+        # each ROUTED or NEW statement is a path of points; a '*' repeats the coordinate before
+        for statement in entry.replace("+ ROUTED", " NEW ").split(" NEW ")[1:]:
+            points = []
+            tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+            index = 0
+            while index < len(tokens):
+                if tokens[index] == "RECT":
+                    # a patch given relative to the point before: it stays in that point's window
+                    index = tokens.index(")", index) + 1
+                elif tokens[index] == "(":
+                    x, y = tokens[index + 1], tokens[index + 2]
+                    last = points[-1] if points else (0.0, 0.0)
+                    point = (last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units)
+                    points.append(point)
+                    index += 3
+                else:
+                    index += 1
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                steps = max(1, int(max(abs(x1 - x0), abs(y1 - y0)) / (min(pitch_x, pitch_y) / 4)))
+                for step in range(steps + 1):
+                    x = x0 + (x1 - x0) * step / steps
+                    y = y0 + (y1 - y0) * step / steps
+                    windows.add((min(int(x // pitch_x), columns - 1), min(int(y // pitch_y), rows - 1)))
+    missing = names - found
+    if missing:
+        fail(f"{len(missing)} listed nets not in {def_path}, such as {sorted(missing)[0]}")
+    if not windows:
+        fail(f"no wiring of the listed nets in {def_path}")
+    return windows
 
 
 if __name__ == "__main__":
