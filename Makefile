@@ -472,6 +472,14 @@ eco_lef_check: $(ECO_BUILD)/views/pisces_rsb.lef
 	cmp $(ECO_BUILD)/views/pisces_rsb.lef views/pisces_rsb.lef
 	@echo "eco_lef_check: the ECO's abstract equals views/pisces_rsb.lef"
 
+# picture of the ECO: changed nets over the used and unused spares
+.PHONY: eco_picture
+eco_picture: runs/eco_drain_irq.png
+
+runs/eco_drain_irq.png: scripts/eco_picture.py scripts/floorplan_picture.py $(ECO_BUILD)/final.def $(ECO_DIR)/cells.csv
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --table $(ECO_DIR)/cells.csv \
+		--nets $(ECO_BUILD)/changed_nets.txt --output $@
+
 # own checks of the ECO's layout
 # They take the ECO's table, which lists the spare cells in use. A listed
 # spare is held as a functional cell, and every other spare to its tie.
