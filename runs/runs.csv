@@ -41,3 +41,10 @@ route_20,61ecad8,route,26.3,0.0,30.6,0,0,56608,64.5,79679,gate_5: gate copies of
 gate_6,,route,10.2,0.0,28.3,0,0,56608,,,clusters of 24 within 50 um on BUFx12f with the bounded sectors of route_20; clock report SS insertion/skew 355.3/41.1 ps (missed); clock network 7.5 mW at TT; run from the working tree
 spare_1,,route,15.9,0.0,26.1,0,0,56608,,,71 spare clusters placed FIRM before global placement; the logic settled differently around them and the tree took more SLVT; TT logic leakage 58.3 uW after Vt recovery (clock cells 35.2 uW) over 52.1 uW plus the spares' 0.15 uW; run from the working tree
 route_21,0e6205a,route,18.4,0.0,27.6,0,0,56608,64.7,80585,pins from the release 1.1 table; 71 spare clusters placed FIRM after global placement; clock report SS insertion 345.3 ps skew 25.1 ps; TT logic leakage 55.9 to 48.7 uW after Vt recovery (spares 0.15 uW); 64.4% utilization without the spares
+eco_0,863b72d,eco,-317.9,-576.7,2.8,,0,56608,,,drain interrupt ECO on route_21: 95 spares and 196 changed nets; interrupt sum over clusters c49 c53 c54 with XOR2 buffers on 80 um; 12 pins over the slew limit at SS; partial sign-off (parasitics slack electrical)
+eco_1,,eco,-23.9,-23.9,3.5,,0,56608,,,99 spares and 200 nets: per-stream NAND terms and an OAI22 of streams 2 and 3 next to the AO332; BUFx2 copies of stream 3 west; decodes and strobes tapped once; 3 slew pins; run from the working tree
+eco_2,,eco,-156.3,-156.3,3.2,,0,56608,,,99 spares: term of stream 0 moved to c51 (its flag QN then drove 16 fF); idle rise of stream 1 sent as one net; no slew pin over; run from the working tree
+eco_3,,eco,-14.7,-27.4,3.3,,0,56608,,,100 spares and 201 nets: eco_1's terms with a BUFx2 on stream 1's term; bound by stream 3's enable QN also driving the read of bit 7; 2 slew pins; run from the working tree
+eco_4,,eco,-10.7,-19.1,3.1,,0,56608,,,101 spares and 202 nets: read of bit 7 from the buffered copies and idle of stream 2 through a BUFx2; bound by stream 1's idle rise and stream 0's flag QN; run from the working tree
+eco_5,,eco,-46.0,-46.0,3.2,,0,56608,,,102 spares and 203 nets: rise buffer moved to c52 (the NOR2 then drove 20 um to it); reverted; run from the working tree
+eco_6,95714c1,eco,11.9,0.0,3.3,,0,56608,64.7,80585,101 spares and 202 nets: stream 1's rise as one NAND2 folded with the reset into the AOI22; stream 0's flag copied west by an XOR2; whole sign-off SIGNOFF PASS with --record
