@@ -392,28 +392,67 @@ DRC windows
 -----------
 
 The sign-off's deck runs on 128 of the die's 637 windows of 10 um a draw. The wiring of
-the 202 changed nets crosses 74 windows; the whole sign-off's draw held 34 of them
-(``scripts/drc_windows.py --nets-def build/drain_irq/final.def --nets
+the 202 changed nets crosses 74 windows. The whole sign-off's draw held 34 of them, and
+seven more draws of the ECO's GDS (``signoff run signoff/pisces_rsb_drain_irq.toml
+--only drc --seed N --out build/drc_seeds_eco/seed_N`` for N = 1 to 7) brought that to 62
+(``scripts/drc_windows.py`` with ``--nets-def build/drain_irq/final.def --nets
 build/drain_irq/changed_nets.txt``)::
 
-    drc_windows: 74 windows crossed by the wiring of the nets in build/drain_irq/changed_nets.txt, 34 of them drawn (45.9%)
-    drc_windows: drawn windows crossed by the nets (column, row from the south-west): 1,9 1,10 3,11 4,11 4,12 6,11 7,11 7,12 8,11 9,0 9,11 9,12 11,11 12,12 13,11 13,12 14,0 15,10 15,11 16,11 16,12 17,10 18,11 18,12 19,11 19,12 20,11 21,10 22,11 24,11 26,12 27,10 28,10 29,11
+    drc_windows: build/signoff/pisces_rsb_drain_irq: pass, 0 judged markers, 128 windows, 128 new, 128 of 637 in all (20.1%)
+    drc_windows: build/drc_seeds_eco/seed_1: pass, 0 judged markers, 128 windows, 72 new, 200 of 637 in all (31.4%)
+    drc_windows: build/drc_seeds_eco/seed_2: pass, 0 judged markers, 128 windows, 36 new, 236 of 637 in all (37.0%)
+    drc_windows: build/drc_seeds_eco/seed_3: pass, 0 judged markers, 128 windows, 25 new, 261 of 637 in all (41.0%)
+    drc_windows: build/drc_seeds_eco/seed_4: pass, 0 judged markers, 128 windows, 18 new, 279 of 637 in all (43.8%)
+    drc_windows: build/drc_seeds_eco/seed_5: pass, 0 judged markers, 128 windows, 12 new, 291 of 637 in all (45.7%)
+    drc_windows: build/drc_seeds_eco/seed_6: pass, 0 judged markers, 128 windows, 9 new, 300 of 637 in all (47.1%)
+    drc_windows: build/drc_seeds_eco/seed_7: pass, 0 judged markers, 128 windows, 11 new, 311 of 637 in all (48.8%)
+    drc_windows: 311 of 637 windows checked in 8 draws, 0 judged markers
+    drc_windows: markers in rules that stock blocks break too: V7.M8.AUX.2 278497, V4.M5.AUX.2 123153, V5.M6.AUX.2 105588, M1.S.2 72342, LIG.S.4-5 68635, V2.M3.AUX.2 57044, M4.S.5 27910, V6.M7.AUX.2 22084, V0.S.1 7164, M5.S.5 6064, LIG.LISD.S.7 3570, M4.S.3 247, M4.S.4 161, GATE.S.1 66
+    drc_windows: 74 windows crossed by the wiring of the nets in build/drain_irq/changed_nets.txt, 62 of them drawn (83.8%)
+    drc_windows: drawn windows crossed by the nets (column, row from the south-west): 1,9 1,10 1,11 2,9 2,10 2,11 3,10 3,11 4,11 4,12 5,10 5,11 5,12 6,11 6,12 7,10 7,11 7,12 8,10 8,11 8,12 9,0 9,11 9,12 10,11 10,12 11,11 11,12 12,11 12,12 13,11 13,12 14,0 14,11 14,12 15,10 15,11 15,12 16,11 16,12 17,10 17,11 17,12 18,11 18,12 19,0 19,1 19,11 19,12 20,10 20,11 21,10 21,11 22,0 22,1 22,11 24,11 26,12 27,10 28,10 29,11 32,11
+    drc_windows: 326 windows not checked
 
-Each had 0 judged markers. Further draws with seeds are given below where they ran.
+No draw found a judged marker. The markers in the stock rules are counted again in every
+draw where windows repeat; GATE.S.1, which some seeds met and the whole sign-off's draw
+did not, is one of the rules that the deck counts as broken by stock blocks too. Over the
+eight draws 311 of the 637 windows were checked, short of the 345 of the target, and 12
+windows crossed by changed nets were not drawn.
 
 Release run
 -----------
 
-To be given when the run of ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` in a
-clean checkout of 95714c1 ends.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` in a clean checkout of 95714c1,
+in a folder of its own beside the working tree with an empty build folder, rebuilt
+route_21 with release 1.2's GDS byte for byte (SHA-256 a95edb89...) and the ECO's GDS
+equal to the working build's (SHA-256 1557a1f1...). Every own check passed: for release
+1.2 the scan flush (``12 passed, 0 failed``), the X check, the own equivalence, the clock
+report, utilization, Vt mix, floorplan and layout checks and the view check (``21
+passed, 0 failed``); for the ECO the floorplan and chain checks with its table, scan
+flush, X check, own equivalence, clock report, gate-level bench (``12 passed, 0
+failed``), the abstract comparison and the failing trials of the ECO table's checks.
+The whole sign-off of release 1.2 with the release bars ended in::
+
+    SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna, levels
+
+with the record check comparing its 20 figures (``record 20 of 20 items passed``). It
+noted that nothing fails under the pending row of the two-lane testbench; the row stays,
+because the mutants check still stops on that testbench (section "What went
+unchecked").
+
+@ECO_RELEASE@
 
 What went unchecked
 -------------------
 
 - The own view check on the ECO's views.
-- 40 of the 74 windows that the changed nets cross, in the draw of the whole sign-off.
+- 12 of the 74 windows that the changed nets cross, over the eight DRC draws, and 326 of
+  the die's 637 windows in all; the target's 345 windows are not reached.
 - The two-lane build of the patched testbench: ``make bench_two_lanes`` runs release
-  1.2's testbench; the ECO's patched testbench was run at four lanes only.
+  1.2's testbench; the ECO's patched testbench was run at four lanes only. The pending
+  row of the two-lane testbench was tried again: with an ``[[extra_bench]]`` that
+  defines ``RSB_LANES=2`` (a scratch copy of the configuration), the bench check ran
+  only the design's twelve runs, and the mutants check stopped with "Parameter not
+  found: 'LANES'", as before.
 - The M1 to M5 target (the listed miss above).
 - Hold margin: the ECO's worst hold (+3.3 ps at FF) is below route_21's +9.0 ps; it is
   on a new scan path, and no path of route_21 lost hold beyond 0.7 ps.

@@ -140,7 +140,7 @@ and are estimates.
 | TT leakage of the logic cells, before and after Vt recovery | after at most 52.1 uW plus the spares' own | route_21's cells; not measured again | 55.9 uW and 48.7 uW, of which the spares 0.15 uW (power check's sum 52.5 uW) | 58.7 uW and 52.1 uW (56.3 uW) | Vt recovery stage |
 | TT leakage of the clock network | | route_21's clock cells; not measured again | 25.6 uW over 3,351 cells (power check's sum 27.4 uW) | 29.1 uW over 3,349 cells (31.3 uW) | clock report |
 | router DRC markers | 0 | 0 | 0 | 0 | route and ECO stages, release sign-off, routing |
-| DRC (sign-off deck) | no class beyond a stock block's, over at least 345 windows | 0 markers outside the stock rules in the whole sign-off's 128 windows, 34 of the 74 crossed by changed nets | 0 markers outside the stock rules, in 349 of 637 windows over 12 draws | 0 markers in 345 of 637 windows over 11 draws | release sign-off, drc and draws with seeds 1 to 11 |
+| DRC (sign-off deck) | no class beyond a stock block's, over at least 345 windows | 0 markers outside the stock rules in 311 of 637 windows over 8 draws (the whole sign-off's and seeds 1 to 7), 62 of the 74 crossed by changed nets: short of 345 windows | 0 markers outside the stock rules, in 349 of 637 windows over 12 draws | 0 markers in 345 of 637 windows over 11 draws | release sign-off, drc and draws with seeds 1 to 11 |
 | static IR drop per rail (estimate) | 3% | VDD 1.88%, VSS 0.88% | VDD 1.22%, VSS 0.82% | VDD 1.18%, VSS 0.82% | release sign-off, ir |
 | power on the workload at TT (estimate) | | 86.6 mW, of which 71.5 mW in the memories | 85.5 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 85.6 mW, 71.5 mW in the memories | release sign-off, power |
 | Vt mix after recovery | SLVT at most 35%, RVT at least 30% | the same cells: SLVT 0.7%, LVT 19.1%, RVT 80.2% | SLVT 0.7%, LVT 19.1%, RVT 80.2% of 80,585 cells | SLVT 0.9%, LVT 18.6%, RVT 80.5% | Vt mix report |
@@ -217,9 +217,9 @@ Open:
 - Release 1.3: six changed nets change on V5 to M7, where the target allows
   M1 to M5 (listed miss, above). The ECO's worst hold is +3.3 ps at FF, on a
   new scan path into `spare_c54_flop_1`, against route_21's +9.0 ps. The own
-  view check was not run on the ECO's views. The whole sign-off's DRC draw
-  held 34 of the 74 windows that the changed nets cross; further draws are in
-  the release record where they ran. The patched testbench runs at four lanes
+  view check was not run on the ECO's views. DRC ran on 311 of the 637
+  windows of the ECO's GDS in 8 draws, short of the 345 windows of the
+  target; those draws held 62 of the 74 windows that the changed nets cross. The patched testbench runs at four lanes
   only. The own equivalence run reads a copy of the ECO's netlist with the
   used spare flops renamed to their RTL registers, since its proof pairs
   registers by name.
