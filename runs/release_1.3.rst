@@ -439,7 +439,14 @@ noted that nothing fails under the pending row of the two-lane testbench; the ro
 because the mutants check still stops on that testbench (section "What went
 unchecked").
 
-@ECO_RELEASE@
+The whole sign-off of the ECO with the release bars then ended in::
+
+    SIGNOFF PASS pisces_rsb_drain_irq: 32 passed; not applicable: antenna, levels
+
+with the frozen check, the ECO's goals (7 of 7), its 15 planted faults and the record
+check (``record 20 of 20 items passed``) among the passed checks, and ``make signoff``
+exited 0. The target passed as a whole, with the V5 to M7 change of six nets as its
+listed miss, which the frozen table states.
 
 What went unchecked
 -------------------

@@ -76,8 +76,13 @@ working build of that commit's files, and the own checks):
   frozen table holds V7 to M9, and the stage routes those six nets again on
   M2 to M7 after the others.
 - Release run: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6` from a
-  clean checkout of 95714c1 was running when this README was written; its
-  verdicts are added to the release record when it ends.
+  clean checkout of 95714c1 rebuilt route_21 byte for byte (SHA-256
+  a95edb89...) and the ECO's GDS equal to the working build's (SHA-256
+  1557a1f1...), passed every own check of both layouts, and ended in
+  **SIGNOFF PASS pisces_rsb: 31 passed; not applicable: frozen, antenna,
+  levels** and **SIGNOFF PASS pisces_rsb_drain_irq: 32 passed; not
+  applicable: antenna, levels**, each with its record check passing. The
+  target passed as a whole, with the listed miss below.
 
 Release 1.2 leaves the RTL, the outline, the macros, the grid and the clock
 structure of 1.1 as they are. The flow places the pins from a table of 1.1's
