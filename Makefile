@@ -358,214 +358,23 @@ model:
 BENCH_TWO := $(BUILD)/bench_two_lanes
 BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(run.lstrip('+') for run in json.load(open('design.json'))['bench']['plusargs']))")
 CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-.PHONY: bench_two_lanes
+.PHONY: bench bench_two_lanes
+# BENCH_DIR and BENCH_RUNS let a run build elsewhere or run fewer tests
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_RUNS ?= $(BENCH_TESTS)
+bench:
+	@mkdir -p $(BENCH_DIR)
+	$(call run_stage,bench_build,$(VERILATE_CMD) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+		--top-module pisces_rsb_tb $(RTL) macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv \
+		macros/fakeregfile_128x64.sv $(CELL_MODEL) model/rsb_model.sv tb/pisces_rsb_tb.sv -Mdir $(BENCH_DIR) -o pisces_rsb_tb)
+	scripts/run_bench.sh $(BENCH_DIR)/pisces_rsb_tb $(BENCH_RUNS)
+
 bench_two_lanes:
 	@mkdir -p $(BENCH_TWO)
 	$(call run_stage,bench_two_lanes_build,$(VERILATE_CMD) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
 		--top-module pisces_rsb_tb +define+RSB_LANES=2 $(RTL) macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv \
 		macros/fakeregfile_128x64.sv $(CELL_MODEL) model/rsb_model.sv tb/pisces_rsb_tb.sv -Mdir $(BENCH_TWO) -o pisces_rsb_tb)
 	scripts/run_bench.sh $(BENCH_TWO)/pisces_rsb_tb $(BENCH_TESTS)
-
-# drain interrupt, a metal-only ECO on the routed layout
-# The ECO's patches are applied to copies of the RTL, the model and the
-# testbench in the build folder. The patched RTL is synthesized only for the
-# equivalence checks of the ECO's netlist.
-ECO_DIR := eco/drain_irq
-ECO_BUILD := build/drain_irq
-ECO_SRC := $(ECO_BUILD)/src
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_PATCHES := $(wildcard $(ECO_DIR)/*.patch)
-.PHONY: eco_src eco_synth eco_bench
-eco_src: $(ECO_DESIGN)
-
-$(ECO_DESIGN): scripts/eco_sources.py design.json $(RTL) model/rsb_model.sv tb/pisces_rsb_tb.sv $(ECO_PATCHES)
-	python3 scripts/eco_sources.py --eco $(ECO_DIR) --out $(ECO_BUILD)
-
-ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-eco_synth: $(ECO_BUILD)/synth.v
-
-$(ECO_BUILD)/synth.v: $(ECO_DESIGN) tools/synth.tcl constraints/func.sdc
-	$(call run_stage,eco_synth,$(SYNTH_CMD) $@ $(ECO_RTL))
-
-# tables of the ECO
-# The spare cells' mapping, the moved pins of the logic and the scan plan are
-# written by hand. The tables that the ECO stage reads are generated from them
-# and the netlist of release 1.2, and committed.
-.PHONY: eco_tables
-eco_tables: $(BUILD)/final.v
-	python3 scripts/eco_tables.py --netlist $(BUILD)/final.v --mapping $(ECO_DIR)/mapping.csv --pins $(ECO_DIR)/pins.csv \
-		--scan $(ECO_DIR)/scan.csv --cells-out $(ECO_DIR)/cells.csv --rewire-out $(ECO_DIR)/rewire.csv
-
-# ECO stage on the routed layout of release 1.2
-# The connections come from the ECO's tables of spare cells and moved pins.
-# Only the nets whose pins change are routed again, in a session of their
-# own, and their wiring is spliced into the layout.
-ECO_TABLES := $(ECO_DIR)/cells.csv $(ECO_DIR)/rewire.csv
-ECO_STAMPS := $(ECO_BUILD)/stamps
-.PHONY: eco eco_connect eco_route eco_gds eco_views
-eco: $(ECO_BUILD)/final.gds
-
-eco_connect: $(ECO_BUILD)/connected.def
-
-$(ECO_STAMPS)/connect.hash: flow/drain_eco.tcl flow/settings.tcl $(ECO_TABLES) $(LAYOUT_ODB) FORCE
-	@mkdir -p $(ECO_STAMPS)
-	$(stamp)
-
-$(ECO_BUILD)/connected.odb $(ECO_BUILD)/connected.def $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/upper_nets.txt &: $(ECO_STAMPS)/connect.hash
-	$(call run_stage,eco_connect,ECO_DIR=$(ECO_DIR) ECO_BUILD=$(ECO_BUILD) $(PNR_CMD) flow/drain_eco.tcl)
-
-# route the changed nets and splice their wiring into the layout
-# The changed nets route in two passes: first those that had no wires above
-# M5, on M2 to M5, then those that had, on M2 to M7. The mask comparison runs
-# on the spliced layout before the final one is written, so a change it does
-# not allow leaves no final layout behind: on V5 to M7 only the nets of the
-# second pass may change, and M8 and up do not change.
-ECO_CONNECTED_DEF := $(ECO_BUILD)/connected.def
-ECO_CHANGED_NETS := $(ECO_BUILD)/changed_nets.txt
-ECO_UPPER_NETS := $(ECO_BUILD)/upper_nets.txt
-ECO_FROZEN_LAYERS := V7 M8 V8 M9
-ECO_UPPER_LAYERS := V5 M6 V6 M7
-eco_route: $(ECO_BUILD)/final.def
-
-$(ECO_STAMPS)/route.hash: flow/eco_route.tcl flow/settings.tcl scripts/eco_splice.py scripts/def_wiring_diff.py \
-	$(ECO_CONNECTED_DEF) $(ECO_CHANGED_NETS) $(ECO_UPPER_NETS) $(LAYOUT_DEF) $(REGFILE_LEF) FORCE
-	$(stamp)
-
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_STAMPS)/route.hash
-	$(call run_stage,eco_route,ECO_BUILD=$(ECO_BUILD) ECO_DEF=$(ECO_CONNECTED_DEF) ECO_NETS=$(ECO_CHANGED_NETS) \
-		ECO_UPPER_NETS=$(ECO_UPPER_NETS) $(PNR_CMD) flow/eco_route.tcl)
-	grep -v -x -F -f $(ECO_UPPER_NETS) $(ECO_CHANGED_NETS) > $(ECO_BUILD)/lower_nets.txt
-	$(call run_stage,eco_splice,python3 scripts/eco_splice.py --eco-def $(ECO_CONNECTED_DEF) --routed-def $(ECO_BUILD)/eco_scratch.def \
-		--nets $(ECO_BUILD)/lower_nets.txt --output $(ECO_BUILD)/eco_spliced_lower.def)
-	$(call run_stage,eco_splice_upper,python3 scripts/eco_splice.py --eco-def $(ECO_BUILD)/eco_spliced_lower.def \
-		--routed-def $(ECO_BUILD)/eco_scratch_upper.def --nets $(ECO_UPPER_NETS) --output $(ECO_BUILD)/eco_spliced.def)
-	$(call run_stage,eco_masks,python3 scripts/def_wiring_diff.py --before $(LAYOUT_DEF) --after $(ECO_BUILD)/eco_spliced.def \
-		--lef $(TECH_LEF) --nets $(ECO_CHANGED_NETS) --frozen $(ECO_FROZEN_LAYERS) \
-		--upper-layers $(ECO_UPPER_LAYERS) --upper-nets $(ECO_UPPER_NETS))
-	$(call run_stage,eco_final,ECO_BUILD=$(ECO_BUILD) ECO_NETS=$(ECO_CHANGED_NETS) ECO_SPLICED_DEF=$(ECO_BUILD)/eco_spliced.def \
-		$(PNR_CMD) flow/eco_route.tcl)
-
-eco_gds: $(ECO_BUILD)/final.gds
-
-$(ECO_BUILD)/final.gds: scripts/merge_gds.py $(ECO_BUILD)/final.def $(REGFILE_LEF)
-	$(call run_stage,eco_gds,$$PYTHON_EXE scripts/merge_gds.py --def $(ECO_BUILD)/final.def --lef $(REGFILE_LEF) --output $@)
-
-$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb flow/write_netlist.tcl
-	$(call run_stage,eco_netlist,LAYOUT_ODB=$< NETLIST_FILE=$@ $(PNR_CMD) flow/write_netlist.tcl)
-
-ECO_VIEW_FILES := $(addprefix $(ECO_BUILD)/views/pisces_rsb,.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _vt_mix.rpt)
-ECO_BUILT_FILES := $(addprefix $(ECO_BUILD)/views/pisces_rsb,.v _pg.v _ss.spef _tt.spef _ff.spef)
-eco_views: $(ECO_VIEW_FILES)
-
-# The ECO's layout is read back from DEF, which lists the supply pins first:
-# its abstract takes the pin order of the committed abstract of release 1.1.
-$(ECO_VIEW_FILES) $(ECO_BUILT_FILES) &: $(VIEW_SCRIPTS) scripts/lef_pin_order.py views/pisces_rsb.lef constraints/func.sdc \
-		constraints/shift.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def
-	$(call write_views,$(ECO_BUILD),_eco)
-	python3 scripts/lef_pin_order.py --input $(ECO_BUILD)/views/pisces_rsb.lef --reference views/pisces_rsb.lef \
-		--output $(ECO_BUILD)/views/pisces_rsb.lef.ordered
-	mv $(ECO_BUILD)/views/pisces_rsb.lef.ordered $(ECO_BUILD)/views/pisces_rsb.lef
-
-# the ECO's abstract must equal the committed one of release 1.1 byte for byte
-.PHONY: eco_lef_check
-eco_lef_check: $(ECO_BUILD)/views/pisces_rsb.lef
-	cmp $(ECO_BUILD)/views/pisces_rsb.lef views/pisces_rsb.lef
-	@echo "eco_lef_check: the ECO's abstract equals views/pisces_rsb.lef"
-
-# picture of the ECO: changed nets over the used and unused spares
-.PHONY: eco_picture
-eco_picture: runs/eco_drain_irq.png
-
-runs/eco_drain_irq.png: scripts/eco_picture.py scripts/floorplan_picture.py $(ECO_BUILD)/final.def $(ECO_DIR)/cells.csv
-	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --table $(ECO_DIR)/cells.csv \
-		--nets $(ECO_BUILD)/changed_nets.txt --output $@
-
-# own checks of the ECO's layout
-# They take the ECO's table, which lists the spare cells in use. A listed
-# spare is held as a functional cell, and every other spare to its tie.
-ECO_TABLE := $(ECO_DIR)/cells.csv
-ECO_NETLIST := $(ECO_BUILD)/final.v
-ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.lstrip('+') for run in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
-.PHONY: eco_check_layout eco_check_floorplan_test eco_scan_flush eco_xcheck eco_equiv eco_report_clock \
-	eco_clock_checks_test eco_gate_bench eco_checks
-eco_check_layout: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
-	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --routed --lef $(SLVT_LEF) \
-		--eco-table $(ECO_TABLE)
-
-eco_check_floorplan_test: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF) flow/pins.csv flow/settings.tcl
-	python3 tests/flow/check_floorplan_fail.py --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --routed \
-		--lef $(SLVT_LEF) --work $(ECO_BUILD)/check_floorplan_fail --eco-table $(ECO_TABLE)
-	python3 tests/flow/scan_chains_fail.py --netlist $(ECO_NETLIST) --eco-table $(ECO_TABLE) --work $(ECO_BUILD)/scan_chains_fail
-
-eco_scan_flush: $(ECO_NETLIST) $(ECO_TABLE)
-	ECO_TABLE=$(ECO_TABLE) GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/scan_flush.sh $(ECO_NETLIST) $(ECO_BUILD)/scan_flush
-
-eco_xcheck: $(ECO_NETLIST)
-	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/xcheck.sh $(ECO_NETLIST) $(ECO_BUILD)/xcheck
-
-# The proof pairs registers by name: it reads a copy of the netlist in which
-# the used spare flops carry the names of their RTL registers.
-eco_equiv: $(ECO_NETLIST) $(ECO_DESIGN) $(ECO_BUILD)/synth.v $(ECO_TABLE) scripts/eco_register_names.py
-	python3 scripts/eco_register_names.py --netlist $(ECO_NETLIST) --synth $(ECO_BUILD)/synth.v --table $(ECO_TABLE) \
-		--output $(ECO_BUILD)/final_rtl_names.v
-	$(EQUIV_RUN_CMD) $(ECO_BUILD)/final_rtl_names.v $(ECO_BUILD)/equiv $(ECO_RTL)
-
-eco_report_clock: $(ECO_BUILD)/final.def $(ECO_TABLE) $(REGFILE_LEF)
-	@mkdir -p $(ECO_BUILD)/reports
-	@status=0; jobs=""; \
-	for corner in ss tt ff; do \
-	    ECO_TABLE=$(ECO_TABLE) CLOCK_CORNER=$$corner CLOCK_DEF=$(ECO_BUILD)/final.def openroad -exit scripts/report_clock.tcl \
-	        > $(ECO_BUILD)/reports/clock_$$corner.log 2>&1 & \
-	    jobs="$$jobs $$!"; \
-	done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	grep -h "report_clock:" $(ECO_BUILD)/reports/clock_ss.log $(ECO_BUILD)/reports/clock_tt.log $(ECO_BUILD)/reports/clock_ff.log; \
-	exit $$status
-
-eco_clock_checks_test: $(ECO_BUILD)/final.odb $(ECO_TABLE) tests/flow/clock_checks_fail.tcl flow/clock_checks.tcl
-	$(call run_stage,eco_clock_checks_test,ECO_TABLE=$(ECO_TABLE) LAYOUT_ODB=$(ECO_BUILD)/final.odb $(PNR_CMD) tests/flow/clock_checks_fail.tcl)
-	@grep "clock_checks_test:" $(LOGS)/eco_clock_checks_test.log
-
-# testbench of the ECO on its final netlist, every run at gate level
-eco_gate_bench: $(ECO_NETLIST) $(ECO_DESIGN)
-	GATE_SIM_CMD="$(GATE_SIM_CMD)" scripts/gate_bench.sh $(ECO_NETLIST) $(ECO_BUILD)/gate_bench $(ECO_SRC)/model/rsb_model.sv \
-		$(ECO_SRC)/tb/pisces_rsb_tb.sv $(ECO_BENCH_RUNS)
-
-# register slack on the clock leaves that the ECO touched, before and after
-# It reads the parasitics of the two whole sign-offs (or of any runs named by
-# R21_SPEF_DIR and ECO_SPEF_DIR) and judges nothing: the figures go to the
-# run record.
-R21_SPEF_DIR ?= build/signoff/pisces_rsb/parasitics
-ECO_SPEF_DIR ?= build/signoff/pisces_rsb_drain_irq/parasitics
-ECO_LEAVES = $(shell grep -o "clock_leaf_[0-9]*_out" $(ECO_TABLE) | sort -u | paste -sd, -)
-.PHONY: eco_leaf_slack
-eco_leaf_slack: $(BUILD)/final.v $(ECO_NETLIST) $(ECO_TABLE) scripts/leaf_slack.tcl scripts/leaf_compare.py
-	@mkdir -p $(ECO_BUILD)/leaf
-	@for corner in SS FF; do \
-	    LEAF_CORNER=$$corner LEAF_OUTPUT=$(ECO_BUILD)/leaf/r21_$$corner.csv LEAF_NETLIST=$(BUILD)/final.v \
-	        LEAF_SPEF=$(R21_SPEF_DIR)/$$corner.spef LEAF_NETS=$(ECO_LEAVES) openroad -exit -no_init scripts/leaf_slack.tcl \
-	        > $(ECO_BUILD)/leaf/r21_$$corner.log 2>&1 || exit 1; \
-	    LEAF_CORNER=$$corner LEAF_OUTPUT=$(ECO_BUILD)/leaf/eco_$$corner.csv LEAF_NETLIST=$(ECO_NETLIST) \
-	        LEAF_SPEF=$(ECO_SPEF_DIR)/$$corner.spef LEAF_NETS=$(ECO_LEAVES) openroad -exit -no_init scripts/leaf_slack.tcl \
-	        > $(ECO_BUILD)/leaf/eco_$$corner.log 2>&1 || exit 1; \
-	    python3 scripts/leaf_compare.py --before $(ECO_BUILD)/leaf/r21_$$corner.csv \
-	        --after $(ECO_BUILD)/leaf/eco_$$corner.csv --corner $$corner || exit 1; \
-	done
-
-eco_checks:
-	@status=0; \
-	$(MAKE) -k eco_check_layout eco_scan_flush eco_xcheck eco_equiv eco_report_clock eco_gate_bench eco_lef_check || status=1; \
-	exit $$status
-
-# testbench of the ECO on its patched RTL, every test with its default seed
-ECO_BENCH := $(ECO_BUILD)/bench
-eco_bench: $(ECO_DESIGN)
-	@mkdir -p $(ECO_BENCH)
-	$(call run_stage,eco_bench_build,$(VERILATE_CMD) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
-		--top-module pisces_rsb_tb $(ECO_RTL) macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv \
-		macros/fakeregfile_128x64.sv $(CELL_MODEL) $(ECO_SRC)/model/rsb_model.sv $(ECO_SRC)/tb/pisces_rsb_tb.sv \
-		-Mdir $(ECO_BENCH) -o pisces_rsb_tb)
-	scripts/run_bench.sh $(ECO_BENCH)/pisces_rsb_tb $(shell python3 -c "import json; print(' '.join(run.lstrip('+') for run in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 
 # continuous integration
 # The functional checks run beside the flow. The routed layout is then held to
@@ -574,58 +383,45 @@ eco_bench: $(ECO_DESIGN)
 # the early run, and the final netlist to the RTL by the own equivalence run
 # beside the sign-off's.
 SIGNOFF_CONFIG := signoff/pisces_rsb.toml
-ECO_SIGNOFF_CONFIG := signoff/pisces_rsb_drain_irq.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants,faults
 CI_LAYOUT := placement,macros,grid,routing,slack,equiv
-CI_ECO_FUNCTION := lock,design,bench,coverage,mutants,faults
-CI_ECO_LAYOUT := frozen,equiv,rtl
 
 ci:
 	@echo "ci: functional checks and the flow side by side"
 	@mkdir -p build
-	@( signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc; \
-	  { $(MAKE) eco_src && signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_FUNCTION) -j 6 --out build/signoff/ci_eco_function; } \
-	  > build/ci_eco_function.log 2>&1; echo $$? > build/ci_eco_function.rc ) & \
+	@( signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 6 --out build/signoff/ci_function > build/ci_function.log 2>&1; \
+	  echo $$? > build/ci_function.rc ) & \
 	$(MAKE) final gds; flow_rc=$$?; \
 	wait; \
 	tail -25 build/ci_function.log; \
-	tail -25 build/ci_eco_function.log; \
 	test $$flow_rc -eq 0 || { echo "ci: flow failed"; exit 1; }; \
-	test "$$(cat build/ci_function.rc)" -eq 0 || { echo "ci: functional checks failed"; exit 1; }; \
-	test "$$(cat build/ci_eco_function.rc)" -eq 0 || { echo "ci: functional checks of the drain interrupt ECO failed"; exit 1; }
+	test "$$(cat build/ci_function.rc)" -eq 0 || { echo "ci: functional checks failed"; exit 1; }
 	@echo "ci: early sign-off of the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/ci_early
 	@echo "ci: sign-off checks of the routed layout"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT) -j 8 --out build/signoff/ci_layout
 	@echo "ci: floorplan, pin, spare and scan targets"
 	$(MAKE) check_floorplan check_layout
+	@echo "ci: the Vt recovery's guards on a recovery that gives up setup"
+	$(MAKE) vt_guard_test
 	@echo "ci: equivalence of the final netlist with the RTL"
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	@echo "ci: testbench at two lanes"
 	$(MAKE) bench_two_lanes
-	@echo "ci: drain interrupt ECO on the routed layout, with its frozen and equivalence checks"
-	$(MAKE) eco eco_synth $(ECO_NETLIST)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_LAYOUT) -j 8 --out build/signoff/ci_eco_layout
-	$(MAKE) eco_equiv
 	@echo "ci: every check passed"
 
 # full sign-off from a clean build, with the project's own checks
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
-# Release 1.2 and its drain interrupt ECO (release 1.3) are both rebuilt,
-# checked by the own checks and signed off, one sign-off after the other.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 	$(MAKE) final gds views
-	$(MAKE) eco eco_src eco_synth eco_views $(ECO_NETLIST)
 	@status=0; \
 	$(MAKE) -k scan_flush xcheck equiv NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_layout check_views || status=1; \
-	$(MAKE) -k eco_checks eco_check_floorplan_test eco_clock_checks_test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 
 clean:

@@ -632,8 +632,8 @@ To use a spare flop as a register, do the following.
    take the spare's ``QN`` to the next flop's ``SI``. The chain's output turns over,
    because the flop inverts. Where the chains then differ by more than one flop, move
    runs of flops into the neighbouring chain where two slabs meet, as the drain
-   interrupt ECO does (specification, section "Drain interrupt ECO"). Update the test
-   patterns and the chain table.
+   interrupt change of release 1.3 did (specification at commit 95714c1, section
+   "Drain interrupt ECO"). Update the test patterns and the chain table.
 4. Keep the flop's name. The base layers are compared cell by cell, and a renamed cell
    counts as one removed and one added. List every used spare in the change's table
    (``eco/<change>/cells.csv``) instead, and give the table to the floorplan check, the

@@ -207,8 +207,8 @@ as the overrun flags.
 
 Release 1.2 implements version 1 of the registers, in which ``CAPABILITY`` 31:24 reads
 1, bits 7:4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 and writes to them have no
-effect, and ``apb_irq`` follows the overrun flags alone. Release 1.3 implements version
-2, as this document gives it.
+effect, and ``apb_irq`` follows the overrun flags alone. Releases 1.3 and later
+implement version 2, as this document gives it.
 
 Stream registers
 ~~~~~~~~~~~~~~~~

@@ -72,6 +72,7 @@ module pisces_rsb
   logic [STREAMS-1:0][1:0]             desc_slot;
   desc_t [STREAMS-1:0]                 desc;
   logic [STREAMS-1:0]                  desc_full;
+  logic [STREAMS-1:0]                  desc_near_full;
   logic [STREAMS-1:0]                  discard;
   logic [STREAMS-1:0][1:0]             discard_slot;
   logic [STREAMS-1:0][COUNT_BITS-1:0]  discard_count;
@@ -123,6 +124,7 @@ module pisces_rsb
       .desc_slot     (desc_slot[s]),
       .desc          (desc[s]),
       .desc_full     (desc_full[s]),
+      .desc_near_full(desc_near_full[s]),
       .discard       (discard[s]),
       .discard_slot  (discard_slot[s]),
       .discard_count (discard_count[s]),
@@ -147,6 +149,7 @@ module pisces_rsb
     .desc_slot        (desc_slot),
     .desc             (desc),
     .desc_full        (desc_full),
+    .desc_near_full   (desc_near_full),
     .discard          (discard),
     .discard_slot     (discard_slot),
     .discard_count    (discard_count),

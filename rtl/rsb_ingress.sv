@@ -22,6 +22,7 @@ module rsb_ingress
   output logic [1:0]                      desc_slot,
   output desc_t                           desc,
   input  logic                            desc_full,
+  input  logic                            desc_near_full,
 
   output logic                            discard,
   output logic [1:0]                      discard_slot,
@@ -164,12 +165,13 @@ module rsb_ingress
   logic       overrun_now;
   logic       discard_now;
 
-  // Hold off a push in the cycle after a push, because desc_full cannot show
-  // the previous push yet. Only a sync on the sample after a kept sample 0
-  // meets this, and that symbol is then lost as an overrun.
+  // desc_full and desc_near_full are registered from the queue's next count,
+  // which does not yet hold a push sent in the previous cycle. In the cycle
+  // after a push (a sync on the sample after a kept sample 0), the queue is
+  // full when it held one slot free before that push.
   always_comb begin
     push_try = kept_sample && !skip && kept == '0;
-    push_ok = push_try && !desc_full && !desc_push;
+    push_ok = push_try && !desc_full && !(desc_push && desc_near_full);
     word_try = kept_sample && !skip && kept[1:0] == 2'b11;
     word_ok = word_try && !region_full && wq_count != 3'(WQ_DEPTH);
     last_prefix_now = has_window && kept[12:2] == 11'(last_prefix_word);

@@ -19,6 +19,7 @@ module rsb_scheduler
   input  logic [STREAMS-1:0][1:0]            desc_slot,
   input  desc_t [STREAMS-1:0]                desc,
   output logic [STREAMS-1:0]                 desc_full,
+  output logic [STREAMS-1:0]                 desc_near_full,
   input  logic [STREAMS-1:0]                 discard,
   input  logic [STREAMS-1:0][1:0]            discard_slot,
   input  logic [STREAMS-1:0][COUNT_BITS-1:0] discard_count,
@@ -730,6 +731,7 @@ module rsb_scheduler
       head_slot <= '0;
       held_count <= '0;
       desc_full <= '0;
+      desc_near_full <= '0;
       prefix_written <= '0;
       complete <= '0;
       discarded <= '0;
@@ -740,6 +742,7 @@ module rsb_scheduler
       discarded <= discarded_next;
       for (int s = 0; s < STREAMS; s++) begin
         desc_full[s] <= held_next[s] == HELD_BITS'(DESC_DEPTH);
+        desc_near_full[s] <= held_next[s] == HELD_BITS'(DESC_DEPTH - 1);
         for (int q = 0; q < DESC_DEPTH; q++) begin
           if (push_hit[s][q]) begin
             prefix_written[s][q] <= desc[s].wwords == '0;

@@ -205,3 +205,36 @@ fails = "bench"
 name = "p4_stage_collision"
 patch = "tests/cases/p4_stage_collision.patch"
 fails = "bench"
+
+# Planted faults of the drain interrupt
+[[fault]]
+name = "drain_level"
+patch = "tests/cases/drain_level.patch"
+fails = "bench"
+
+[[fault]]
+name = "drain_idle_reset_low"
+patch = "tests/cases/drain_idle_reset_low.patch"
+fails = "bench"
+
+[[fault]]
+name = "drain_clear_wins"
+patch = "tests/cases/drain_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "drain_irq_unmasked"
+patch = "tests/cases/drain_irq_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+name = "drain_clear_low_bits"
+patch = "tests/cases/drain_clear_low_bits.patch"
+fails = "bench"
+
+# The push in the cycle after a push, refused as before the descriptor
+# queue's near-full status
+[[fault]]
+name = "push_after_push"
+patch = "tests/cases/push_after_push.patch"
+fails = "bench"

@@ -874,9 +874,10 @@ begin
 
   -- first kept sample of a symbol
   if x = SYNC_KEPT | (x = ALT & cur.ing.mode = DROP) then
-    -- No push in the cycle after a push, because desc_full does not show
-    -- that push yet. The symbol is lost as an overrun.
-    if cur.tab.held = DESC_DEPTH | cur.ing.desc_push then
+    -- The table's count does not yet hold a push sent in the cycle before,
+    -- so in the cycle after a push the queue is full at one descriptor less.
+    if cur.tab.held = DESC_DEPTH
+       | (cur.ing.desc_push & cur.tab.held = DESC_DEPTH - 1) then
       st.ing.mode := SKIP;
     else
       ticket := free_ticket(st);
