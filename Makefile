@@ -30,7 +30,7 @@ define run_stage
 	if $(2) > $(LOGS)/$(1).log 2>&1; then \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	else \
-	    tail -30 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; \
+	    tail -30 $(LOGS)/$(1).log; echo "$(1): failed"; false; \
 	fi
 endef
 
@@ -152,15 +152,52 @@ $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.hash
 
 # threshold voltage recovery on the ECO's layout
 # Swaps logic cells to RVT where setup slack allows and reports the leakage
-# at TT before and after. VT_RECOVERY=0 skips it.
+# at TT before and after. The guard then times scan shift with and without
+# the swaps, and a loss there removes the recovered layout. VT_RECOVERY=0
+# skips the stage.
 VT_RECOVERY ?= 1
 vt_recovery: $(BUILD)/recovered.odb
 
-$(STAMPS)/vt_recovery.hash: flow/vt_recovery.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/eco.odb FORCE
+$(STAMPS)/eco_spef.hash: flow/extract.tcl flow/settings.tcl $(BUILD)/eco.def $(REGFILE_LEF) FORCE
+	$(stamp)
+
+$(BUILD)/eco.spef: $(STAMPS)/eco_spef.hash
+	$(call run_stage,eco_extract,EXTRACT_DEF=$(BUILD)/eco.def EXTRACT_SPEF=$@ openroad -exit flow/extract.tcl)
+
+$(STAMPS)/vt_recovery.hash: flow/vt_recovery.tcl flow/vt_guard.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc \
+		constraints/shift.sdc $(BUILD)/eco.odb $(BUILD)/eco.spef FORCE
 	$(stamp)
 
 $(BUILD)/recovered.odb $(BUILD)/recovered.def &: $(STAMPS)/vt_recovery.hash
-	$(call run_stage,vt_recovery,$(PNR_CMD) flow/vt_recovery.tcl)
+	$(call run_stage,vt_recovery,$(PNR_CMD) flow/vt_recovery.tcl) || { rm -f $(BUILD)/recovered.odb $(BUILD)/recovered.def; exit 1; }
+	@$(MAKE) --no-print-directory vt_guard || { rm -f $(BUILD)/recovered.odb $(BUILD)/recovered.def; exit 1; }
+
+.PHONY: vt_guard vt_guard_test
+vt_guard:
+	$(call run_stage,vt_guard,$(PNR_CMD) flow/vt_guard.tcl)
+
+# Both guards must fail on a recovery that gives up setup. With swapped cells
+# allowed down to -40 ps and none returned, the recovery must stop on lost
+# functional timing, and the shift guard on its layout on lost shift timing.
+VT_TEST := $(BUILD)/vt_guard_test
+vt_guard_test: $(BUILD)/eco.odb $(BUILD)/eco.spef
+	@rm -rf $(VT_TEST) && mkdir -p $(VT_TEST)/reports
+	cp $(BUILD)/eco.odb $(BUILD)/eco.spef $(VT_TEST)/
+	@echo "vt_guard_test: recovery with -40 ps kept and no cells returned"
+	@if env BUILD_DIR=$(VT_TEST) VT_KEEP_SLACK=-40 VT_GUARD_REPAIR=0 $(PNR_CMD) flow/vt_recovery.tcl > $(VT_TEST)/vt_recovery.log 2>&1; then \
+	    echo "vt_guard_test: FAIL, the recovery passed"; exit 1; \
+	fi; \
+	if ! grep "vt_recovery: functional timing lost at" $(VT_TEST)/vt_recovery.log; then \
+	    tail -20 $(VT_TEST)/vt_recovery.log; echo "vt_guard_test: FAIL, the recovery stopped for another reason"; exit 1; \
+	fi
+	@echo "vt_guard_test: shift guard on that layout"
+	@if env BUILD_DIR=$(VT_TEST) $(PNR_CMD) flow/vt_guard.tcl > $(VT_TEST)/vt_guard.log 2>&1; then \
+	    echo "vt_guard_test: FAIL, the shift guard passed"; exit 1; \
+	fi; \
+	if ! grep "vt_guard: scan shift timing lost by the recovery" $(VT_TEST)/vt_guard.log; then \
+	    tail -20 $(VT_TEST)/vt_guard.log; echo "vt_guard_test: FAIL, the shift guard stopped for another reason"; exit 1; \
+	fi
+	@echo "vt_guard_test: the functional guard stopped a recovery that gave up setup, and the shift guard its layout"
 
 # final layout
 # final.odb and final.def are copies of the recovered layout, of the ECO's

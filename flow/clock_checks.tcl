@@ -52,7 +52,8 @@ proc check_clock_stages {stage stages} {
 
 # check that every clock gate's test enable is scan_en
 # The test enable of each clock gate, memory gates included, must reach
-# scan_en through buffers alone, so that scan shift opens every gate. A spare
+# scan_en through buffers and pairs of inverters, so that scan shift opens
+# every gate. A spare
 # gate passes with its clock, enable and test enable on its cluster's tie
 # cell, and is counted apart. With the ECO table (ECO_TABLE, see below) a
 # listed spare gate is checked as a functional gate, and every unlisted one
@@ -60,27 +61,37 @@ proc check_clock_stages {stage stages} {
 proc check_gate_test_enables {stage} {
     set block [ord::get_db_block]
     set reached {}
-    set nets [list [[$block findBTerm scan_en] getNet]]
+    set inverted {}
+    set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
     while {[llength $nets]} {
         set next {}
-        foreach net $nets {
+        foreach entry $nets {
+            lassign $entry net odd
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     continue
                 }
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[string match BUF* $master]} {
+                set inverts [expr {[string match INV* $master] || [string match CKINV* $master]}]
+                if {$inverts || [string match BUF* $master]} {
                     set output [$inst findITerm Y]
                     if {[$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
+                        lappend next [list [$output getNet] [expr {$inverts ? !$odd : $odd}]]
                     }
                 } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE"} {
-                    dict set reached [$inst getName] 1
+                    if {$odd} {
+                        lappend inverted [$inst getName]
+                    } else {
+                        dict set reached [$inst getName] 1
+                    }
                 }
             }
         }
         set nets $next
+    }
+    if {[llength $inverted]} {
+        error "$stage: [llength $inverted] clock gates with the test enable inverted from scan_en, for example [join [lrange $inverted 0 4] {, }]"
     }
     set gates 0
     set memory_gates 0
@@ -145,6 +156,16 @@ proc check_gate_test_enables {stage} {
         puts "$stage: ECO table $::env(ECO_TABLE): $listed_gates listed spare clock gates counted with the functional gates, every unlisted spare gate held on its tie"
     }
     if {[llength $missing]} {
+        # name the driver of each of the first test enables off scan_en
+        foreach name [lrange $missing 0 4] {
+            set net [[[$block findInst $name] findITerm SE] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL"} {
+                puts "$stage: $name test enable has no driver"
+            } else {
+                puts "$stage: $name test enable from [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+            }
+        }
         error "$stage: [llength $missing] clock gates with the test enable off scan_en, for example [join [lrange $missing 0 4] {, }]"
     }
 }

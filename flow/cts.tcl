@@ -457,7 +457,8 @@ while {[llength $nets]} {
             }
             incr fanout
             set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] \
+                    || [string match CKINV* [$master getName]]} {
                 set out [[$iterm getInst] findITerm Y]
                 if {[$out getNet] ne "NULL"} {
                     lappend next [$out getNet]

@@ -19,13 +19,24 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
-# setup slack that every swapped cell keeps at the slow corner, in ps
-# The sign-off's timing reads less slack than this stage's on paths through
-# swapped cells: on route_18, keeping 12 ps here left 5.1 ps at sign-off,
-# where 18.6 ps stood before the swaps. Each swapped cell keeps 30 ps.
-set keep_slack 30.0
+# read the parasitics
+# The router's own extraction read 18 ps more setup slack than OpenROAD's on
+# route_21's worst path after the recovery, so the recovery and its guard
+# time the layout on OpenROAD's extraction (flow/extract.tcl). The swaps
+# leave every wire as it is, so one extraction serves before and after.
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+
+# least setup slack that every swapped cell keeps at the slow corner, in ps
+# VT_KEEP_SLACK and VT_GUARD_REPAIR=0, which keeps every band whole, serve only
+# the guard's failing test.
+set keep_slack 12.0
+set guard_repair 1
+if {[info exists ::env(VT_GUARD_REPAIR)]} {
+    set guard_repair $::env(VT_GUARD_REPAIR)
+}
 # slack bands, widest first; each band's cells are swapped together
 set bands {400 200 120 80 60 45 35 28 22 17 12 0}
 
@@ -55,13 +66,36 @@ proc spare_leakage_tt {} {
     return [list $count $total]
 }
 
-proc timing_summary {label} {
+# worst setup and hold slack at each corner, in ps
+proc corner_slacks {} {
+    set slacks {}
+    foreach corner {ss tt ff} {
+        dict set slacks $corner max [worst_slack -max -corner $corner]
+        dict set slacks $corner min [worst_slack -min -corner $corner]
+    }
+    return $slacks
+}
+
+proc timing_summary {label slacks} {
     set text $label
     foreach corner {ss tt ff} {
         append text [format ", %s setup %.1f hold %.1f" $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+            [dict get $slacks $corner max] [dict get $slacks $corner min]]
     }
     return "$text ps"
+}
+
+# the checks that read less slack than before, as corner and min or max
+proc lost_checks {before after} {
+    set lost {}
+    foreach corner {ss tt ff} {
+        foreach side {max min} {
+            if {[dict get $after $corner $side] < [dict get $before $corner $side]} {
+                lappend lost [list $corner $side]
+            }
+        }
+    }
+    return $lost
 }
 
 # the RVT twin of a master, or "" when it has none in the libraries
@@ -98,14 +132,62 @@ proc cell_slack {name} {
     return $worst
 }
 
+# swap a list of candidates to their RVT twins, or back
+proc apply_swaps {entries} {
+    foreach entry $entries {
+        lassign $entry name master twin
+        replace_cell [get_cells $name] [get_lib_cells */$twin]
+    }
+}
+
+proc return_swaps {entries} {
+    foreach entry $entries {
+        lassign $entry name master twin
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+    }
+}
+
+# keep the swapped entries that cost no figure
+# A swap can lower a path that does not pass the swapped cell by a few
+# femtoseconds, through the slews and loads around it, so the figures are
+# checked rather than the cells' own slack. A group that lowers a figure goes
+# back and is tried again in halves, down to four cells, which stay back.
+proc settle_swaps {entries} {
+    global slacks_before settle_checks settle_returned
+    incr settle_checks
+    if {[llength [lost_checks $slacks_before [corner_slacks]]] == 0} {
+        return $entries
+    }
+    return_swaps $entries
+    if {[llength $entries] <= 4} {
+        incr settle_returned [llength $entries]
+        return {}
+    }
+    set half [expr {[llength $entries] / 2}]
+    set kept {}
+    foreach part [list [lrange $entries 0 [expr {$half - 1}]] [lrange $entries $half end]] {
+        apply_swaps $part
+        lappend kept {*}[settle_swaps $part]
+    }
+    return $kept
+}
+
 # before
 lassign [leakage_tt] cells_before total_before
-set setup_before [worst_slack -max -corner ss]
-set hold_before [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner tt], [worst_slack -min -corner ff])}]
-set summary_before [timing_summary "before"]
+set slacks_before [corner_slacks]
+set summary_before [timing_summary "before" $slacks_before]
 puts "vt_recovery: $summary_before"
 puts [format "vt_recovery: before, TT leakage %.3f uW in logic cells, %.3f uW with the memories" \
     [expr {$cells_before * 1e6}] [expr {$total_before * 1e6}]]
+
+# the setup slack that every swapped cell keeps
+# A swapped cell must also keep the worst setup slack at SS from before the
+# recovery, or a path through it would give up setup.
+set keep_slack [expr {max($keep_slack, [dict get $slacks_before ss max])}]
+if {[info exists ::env(VT_KEEP_SLACK)]} {
+    set keep_slack $::env(VT_KEEP_SLACK)
+}
+puts [format "vt_recovery: every swapped cell keeps %.1f ps of setup slack at SS" $keep_slack]
 
 # candidates
 set candidates {}
@@ -128,7 +210,10 @@ puts "vt_recovery: [llength $candidates] LVT and SLVT logic cells with an RVT tw
 # A band's cells are swapped together. Any swapped cell whose slack then falls
 # under the kept slack goes back, the worst first, until the band holds.
 set swapped 0
+set swapped_cells {}
 set returned 0
+set settle_checks 0
+set settle_returned 0
 foreach band $bands {
     # read every slack before the first swap, so timing updates once
     set batch {}
@@ -186,15 +271,23 @@ foreach band $bands {
             break
         }
     }
+    set settle_before $settle_returned
+    if {$guard_repair} {
+        set batch [settle_swaps $batch]
+    }
     incr swapped [llength $batch]
-    puts [format "vt_recovery: band %g ps, %d cells kept on RVT, setup at SS %.1f ps" $band [llength $batch] [worst_slack -max -corner ss]]
+    foreach entry $batch {
+        lappend swapped_cells [lrange $entry 0 1]
+    }
+    puts [format "vt_recovery: band %g ps, %d cells kept on RVT, %d returned as they cost a figure, setup at SS %.1f ps" \
+        $band [llength $batch] [expr {$settle_returned - $settle_before}] [worst_slack -max -corner ss]]
 }
+puts "vt_recovery: $settle_checks timing checks of swapped groups, $settle_returned cells returned by them"
 
 # after
 lassign [leakage_tt] cells_after total_after
-set setup_after [worst_slack -max -corner ss]
-set hold_after [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner tt], [worst_slack -min -corner ff])}]
-set summary_after [timing_summary "after"]
+set slacks_after [corner_slacks]
+set summary_after [timing_summary "after" $slacks_after]
 puts "vt_recovery: $summary_after"
 puts [format "vt_recovery: after, TT leakage %.3f uW in logic cells, %.3f uW with the memories" \
     [expr {$cells_after * 1e6}] [expr {$total_after * 1e6}]]
@@ -203,17 +296,18 @@ puts [format "vt_recovery: %d spare cells, TT leakage %.3f uW, included in the l
 puts [format "vt_recovery: %d cells to RVT (%d tried and returned), logic-cell leakage at TT %.1f%% lower" \
     $swapped $returned [expr {100.0 * (1.0 - $cells_after / $cells_before)}]]
 
-# The recovery must give up neither setup nor hold in the functional mode,
-# and hold keeps the ECO's margin of 5 ps where it had it.
-set setup_floor [expr {min($setup_before, 0.0)}]
-set hold_floor [expr {min($hold_before, 5.0)}]
-if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
-    error [format "vt_recovery: timing lost, setup %.1f ps (floor %.1f), hold %.1f ps (floor %.1f)" \
-        $setup_after $setup_floor $hold_after $hold_floor]
+
+# list the swaps for the scan shift guard
+set channel [open $build_dir/reports/vt_swaps.csv w]
+puts $channel "instance,master,twin"
+foreach entry [lsort -index 0 $swapped_cells] {
+    lassign $entry name master
+    puts $channel "$name,$master,[[[[ord::get_db_block] findInst $name] getMaster] getName]"
 }
+close $channel
 
 set channel [open $build_dir/reports/vt_recovery.rpt w]
-puts $channel "# threshold voltage recovery on $build_dir/eco.odb, functional mode, extracted parasitics"
+puts $channel "# threshold voltage recovery on $build_dir/eco.odb, functional mode, parasitics of $build_dir/eco.spef"
 puts $channel [format "leakage_tt_logic_uw_before %.3f" [expr {$cells_before * 1e6}]]
 puts $channel [format "leakage_tt_logic_uw_after %.3f" [expr {$cells_after * 1e6}]]
 puts $channel [format "leakage_tt_total_uw_before %.3f" [expr {$total_before * 1e6}]]
@@ -221,9 +315,25 @@ puts $channel [format "leakage_tt_total_uw_after %.3f" [expr {$total_after * 1e6
 puts $channel [format "leakage_tt_spare_uw %.3f" [expr {$spare_leakage * 1e6}]]
 puts $channel "spare_cells $spare_count"
 puts $channel "cells_swapped $swapped"
+puts $channel [format "keep_slack_ps %.2f" $keep_slack]
+puts $channel "cells_returned_as_costing_a_figure $settle_returned"
+foreach corner {ss tt ff} {
+    foreach side {max min} name {setup hold} {
+        puts $channel [format "func_%s_%s_ps_before %.2f" $name $corner [dict get $slacks_before $corner $side]]
+        puts $channel [format "func_%s_%s_ps_after %.2f" $name $corner [dict get $slacks_after $corner $side]]
+    }
+}
 puts $channel "# $summary_before"
 puts $channel "# $summary_after"
 close $channel
 
 write_db $build_dir/recovered.odb
 write_def $build_dir/recovered.def
+
+# The recovery may give up no setup or hold slack at any corner. The layout
+# is written first so that the guard's test can time it in scan shift, and
+# make removes it when this stops.
+set lost [lost_checks $slacks_before $slacks_after]
+if {[llength $lost] > 0} {
+    error "vt_recovery: functional timing lost at [join $lost {, }]: $summary_before; $summary_after"
+}

@@ -46,6 +46,20 @@ $test_enable disconnect
 $test_enable connect $scan_net
 check_gate_test_enables clock_checks_test
 
+# put an inverter between scan_en's tree and the memory gate
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] clock_checks_test_inverter]
+set inverted_net [odb::dbNet_create $block clock_checks_test_inverted]
+[$inverter findITerm A] connect $scan_net
+[$inverter findITerm Y] connect $inverted_net
+$test_enable disconnect
+$test_enable connect $inverted_net
+expect_failure "the test enable check with an inverter" {check_gate_test_enables clock_checks_test} \
+    "*1 clock gates with the test enable inverted from scan_en*"
+$test_enable disconnect
+$test_enable connect $scan_net
+odb::dbInst_destroy $inverter
+check_gate_test_enables clock_checks_test
+
 # move a spare gate's test enable onto a functional net
 # With the ECO table the gate is the first one that the table does not list.
 set spare_name spare_c00_gate_0
