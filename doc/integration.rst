@@ -119,9 +119,10 @@ Clocks
      - 100 MHz
      - the APB clock of the control bus
 
-The two clocks are asynchronous in functional mode, and the block needs no phase or
-frequency relation between them. In scan shift both ports run at 100 MHz from one tester
-clock. The block still treats them as two clocks in shift, with a lockup latch wherever
+The two clocks are asynchronous in functional mode, and the block needs no phase relation
+between them. Their periods must keep the limit that the interface document gives for
+``pclk`` (port table). In scan shift both ports run at 100 MHz from one tester clock. The
+block still treats them as two clocks in shift, with a lockup latch wherever
 a scan chain passes from one to the other.
 
 Insertion is the latest rising arrival at a register or memory clock pin, counted from
@@ -472,9 +473,10 @@ Interrupt
 ---------
 
 ``apb_irq`` is an active-high level from a register on ``pclk``. It is high while any
-overrun flag enabled in ``IRQ_ENABLE`` is set in ``IRQ_STATUS``, and falls once no enabled
-flag is left set. It is held low during an APB reset and for three ``pclk`` cycles after
-it. If your interrupt controller runs on another clock, it must synchronize the level.
+flag of ``IRQ_STATUS``, an overrun flag (bits 3:0) or a drain flag (bits 7:4), is set with
+its bit set in ``IRQ_ENABLE``, and falls once no enabled flag is left set. It is held low
+during an APB reset and for three ``pclk`` cycles after it. If your interrupt controller
+runs on another clock, it must synchronize the level.
 
 Power
 -----

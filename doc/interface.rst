@@ -33,7 +33,7 @@ on the rising edge of their clock.
      - 1
      - in
      - 
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``, with a period of at least twice the ``clk`` period in functional mode
    * - ``presetn``
      - 1
      - in
@@ -48,7 +48,7 @@ on the rising edge of their clock.
      - 4
      - in
      - ``clk``
-     - bit s: the sample of stream s in this cycle is the first prefix sample of prefix table entry 0; read only with ``ing_valid[s]``
+     - bit s: the sample of stream s in this cycle is the first prefix sample of prefix table entry 0 (the first body sample if that entry is 0); read only with ``ing_valid[s]``
    * - ``ing_data``
      - 128
      - in
@@ -149,7 +149,8 @@ follows in the next cycle. Every beat of a symbol carries the same stream and sy
 tags, and the N/4 beats of a symbol leave one after the other with no beat of another
 symbol between them. With ``fft_ready`` held high, a symbol's beats leave in N/4
 consecutive cycles at four lanes and in every other cycle at two lanes. At four lanes
-``fft_valid`` falls between two beats of a symbol only after ``fft_ready`` has been low.
+``fft_valid`` falls between two beats of a symbol only if ``fft_ready`` has been low since
+that symbol's first beat was on the port.
 
 The symbols of one stream leave in the order in which they were received. Symbols of
 different streams may leave in any order, so a testbench compares each stream's
@@ -225,7 +226,7 @@ Stream s has its registers at 0x100 + 0x20 s.
    * - 0x00
      - ``CONTROL``
      - read, write at any time
-     - 0 enable
+     - 0 enable. Writing the value it holds changes nothing.
    * - 0x04
      - ``FCW``
      - read, write at any time
@@ -241,11 +242,11 @@ Stream s has its registers at 0x100 + 0x20 s.
    * - 0x10
      - ``OVERRUNS``
      - read, write at any time
-     - 15:0 discarded symbols, saturating at 65,535; any write clears it
+     - 15:0 symbols discarded by an overrun, saturating at 65,535; any write clears it
    * - 0x14
      - ``QUEUED``
      - read
-     - 2:0 descriptors of the stream held in the buffer: symbols started and not yet emitted, and discarded symbols still waiting behind an earlier symbol of the stream
+     - 2:0 descriptors of the stream held in the buffer: symbols whose first kept sample has been received and that have not been emitted, and discarded symbols still waiting behind an earlier symbol of the stream
 
 Prefix tables
 ~~~~~~~~~~~~~
@@ -269,9 +270,12 @@ Value ranges
 
 Software must keep ``FORMAT`` and ``REGION`` within the ranges given, keep the window
 span no longer than the shortest prefix in the table (W x 4 samples), and keep the
-region inside the memory (base page + page count at most 64) and apart from the other
-streams' regions. The behaviour of a stream whose settings break these rules is not
-defined, and the other streams are not affected by it.
+region inside the memory (base page + page count at most 64) and apart from the regions
+of the other streams that are not idle. The behaviour of a stream whose settings break
+these rules is not defined. A region that runs past page 63, whose words then wrap to
+page 0, or that overlaps the region of another stream can overwrite the words of the
+stream that owns those pages. A stream that breaks only the other rules does not affect
+the other streams.
 
 APB access rules
 ----------------
@@ -331,9 +335,9 @@ The APB side holds a synchronized copy of the core reset. The copy rises two to 
 rises. While the copy is asserted, every access completes
 with ``apb_pslverr`` after one wait state and has no effect. An access that is waiting for
 the core when the copy rises is ended the same way. After ``rst_n`` rises the core is out
-of reset before the copy falls, so the first access after the copy falls is served
-normally. A request that the APB side raised before the core left reset is never carried
-out by the core.
+of reset before the copy falls, provided that ``pclk`` keeps the period limit of the port
+table, so the first access after the copy falls is served normally. A request that the
+APB side raised before the core left reset is never carried out by the core.
 
 APB reset alone (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,6 +368,8 @@ Reads and writes that meet
      - ``FCW`` takes effect at the next symbol start; ``FORMAT``, ``REGION`` and the prefix table cannot change while the stream is not idle
    * - a drain or overrun flag: its set and a write of 1 to clear it in one ``clk`` cycle
      - the flag stays set
+   * - ``OVERRUNS``: an overrun and a write that clears it in one ``clk`` cycle
+     - the overrun is counted, so ``OVERRUNS`` reads 1
    * - an APB access and a core reset
      - as given under "Core reset alone"
    * - an APB access and an APB reset
