@@ -16,6 +16,10 @@ read_db $build_dir/eco.odb
 read_corners SS TT FF
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Hold scan_en low, as the functional mode runs. The flow's constraints leave
+# it free, which times the scan paths at the core clock too.
+set_case_analysis 0 [get_ports scan_en]
 source $platform_dir/setRC.tcl
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
@@ -182,8 +186,26 @@ puts [format "vt_recovery: before, TT leakage %.3f uW in logic cells, %.3f uW wi
 
 # the setup slack that every swapped cell keeps
 # A swapped cell must also keep the worst setup slack at SS from before the
-# recovery, or a path through it would give up setup.
-set keep_slack [expr {max($keep_slack, [dict get $slacks_before ss max])}]
+# recovery, or a path through it would give up setup. Port paths are left out
+# of that figure: their budgets count from the register nearest the mean clock
+# arrival, which a session of one corner picks apart from this one, so the
+# sign-off read the worst port path 3 ps better than this stage on the new
+# layout, and an inner path then fell to the port path's figure here.
+proc inner_setup_slack {corner} {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -sort_by_slack \
+            -group_path_count 5000 -endpoint_path_count 1] {
+        set start [get_property $path_end startpoint]
+        set end [get_property $path_end endpoint]
+        if {[$start is_top_level_port] || [$end is_top_level_port]} {
+            continue
+        }
+        return [expr {[$path_end slack] * 1e12}]
+    }
+    error "vt_recovery: no path between registers or memories at $corner"
+}
+set inner_before [inner_setup_slack ss]
+puts [format "vt_recovery: worst setup slack at SS between registers and memories %.1f ps" $inner_before]
+set keep_slack [expr {max($keep_slack, $inner_before, [dict get $slacks_before ss max])}]
 if {[info exists ::env(VT_KEEP_SLACK)]} {
     set keep_slack $::env(VT_KEEP_SLACK)
 }
