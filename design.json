@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=ready_random", "+test=reset_core", "+test=reset_apb", "+test=sync_discard", "+test=overrun", "+test=desc_full", "+test=sync_after_push", "+test=fcw_step", "+test=busy_writes", "+test=phases", "+test=formats"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=ready_random", "+test=reset_core", "+test=reset_apb", "+test=sync_discard", "+test=overrun", "+test=desc_full", "+test=fcw_step", "+test=busy_writes", "+test=phases", "+test=formats"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rsb_model.sv",
