@@ -212,6 +212,18 @@ column names the planted fault beside the run that catches it.
      - medium
      - The APB run ends on, and is spliced in after, a flop that is no such stage.
      - the sign-off's crossing check on route_15
+   * - R19. A start in the cycle after a push was refused with the queue nearly empty
+     - W = 0, or entry 0 keeping its whole prefix (L = W), and a sync on the sample after
+       an entry-1 symbol's first kept sample. The sync sample is the new symbol's kept
+       sample 0, so its push follows the previous push by one cycle. ``desc_full`` does
+       not yet hold that push, and the ingress refused every such push, so a complete
+       symbol was never emitted and counted as an overrun.
+     - high
+     - The scheduler also registers ``desc_near_full`` (three descriptors held), and in
+       the cycle after a push the ingress refuses a push only on it.
+     - ``desc_full`` (its second scenario, ``sync_after_push``); planted fault
+       ``push_after_push`` caught by ``desc_full``, ``sync_discard``, ``fcw_step`` and
+       ``busy_writes``
 
 The pin counts and pitch on each edge, the far-bank read cycle, the bank address and
 write-data cycle, the port slack of the ingress and the output, the hold buffers in front
@@ -372,6 +384,9 @@ Release 1.3 drain interrupt ECO
 
 Release 1.3 adds the drain interrupt as a metal-only change on the routed layout of
 release 1.2. The findings below were raised against its plan before the ECO was made.
+The ECO's targets named below run at commit 95714c1. From release 1.4 the drain
+interrupt is built from the RTL, and its five planted faults are in the sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1

@@ -10,16 +10,15 @@ short wires. What the block does at its ports and registers is given in the inte
 document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
-The figures in these notes belong to route_21, the layout of release 1.2, built by
-``make final gds views`` from the flow of commit 0e6205a. The whole sign-off with
-``--record`` ran on that build (the record run), and a clean checkout of the release
-commit cea8b99 rebuilt the same layout and ran the project's own checks and the
-whole sign-off with the release bars (``make signoff SIGNOFF_FLAGS=--release``, the
-release run), which ended in ``SIGNOFF PASS pisces_rsb: 31 passed; not applicable:
-frozen, antenna, levels``. Release 1.2 differs from release 1.1
-(commit 098c680, layout route_20) by its spare cells only, and has the same pins, so an
-abstract of either fits. Its clock, timing, leakage and port figures moved a little
-with the spares, and each table names its run and the report that gave its figures.
+The figures in these notes belong to route_22, the layout of release 1.4 (commit
+980dfcc). They were taken from the working build of that commit, which ``make final gds
+views`` made, by the whole sign-off with ``--record`` (the record run) and by the
+project's own checks. Release 1.4 keeps the outline, the pins, the spare clusters and
+the clock structure of release 1.2 (commit cea8b99, layout route_21), and its abstract is
+that of release 1.2 byte for byte, so an abstract of release 1.1, 1.2 or 1.4 fits. Its
+RTL holds the drain interrupt and a change to the descriptor push, and its Vt recovery
+changed, so its clock, timing, leakage and port figures differ from those of route_21.
+Each table names its run and the report that gave its figures.
 
 Two instances
 -------------
@@ -41,7 +40,7 @@ Pins
 The pins are placed by edge as below. Positions are pin centres, measured along the north
 and south edges from the die's west edge and along the west edge from its south edge.
 
-.. list-table:: Signal pins (route_21 and route_20, abstract)
+.. list-table:: Signal pins (route_22, route_21 and route_20, abstract)
    :header-rows: 1
 
    * - Edge and layer
@@ -81,14 +80,14 @@ and south edges from the die's west edge and along the west edge from its south 
      - ``scan_in[11:0]``
      - 0.780 to 122.124
 
-The pins of release 1.2 are those of release 1.1, in layer and rectangle. The flow
-places every pin from a table written from the abstract of release 1.1, and the
+The pins of releases 1.2 and 1.4 are those of release 1.1, in layer and rectangle. The
+flow places every pin from a table written from the abstract of release 1.1, and the
 floorplan check compares each pin of the placed and of the routed layout with that table,
-so an abstract of release 1.1 fits release 1.2 at its pins. Release 1.1 had moved the
-pins of release 1.0 (route_19), because its pin placer still ordered them by the cells
-they connect to: ``rst_n``, ``presetn`` and ``pclk`` by 20 to 26 um, the lower end of the
-APB group by 13 um, ``ing_data`` by up to 9.4 um, and ``fft_data`` and the ingress and
-emission control pins by up to 5.4 um.
+so an abstract of release 1.1 fits releases 1.2 and 1.4 at their pins. Release 1.1 had
+moved the pins of release 1.0 (route_19), because its pin placer still ordered them by
+the cells they connect to: ``rst_n``, ``presetn`` and ``pclk`` by 20 to 26 um, the lower
+end of the APB group by 13 um, ``ing_data`` by up to 9.4 um, and ``fft_data`` and the
+ingress and emission control pins by up to 5.4 um.
 
 The north edge has 136 pins, the south edge 139 and the west edge 111. Every signal pin
 is 0.024 um by 0.084 um and touches the die edge. Neighbouring pins stand at least
@@ -129,16 +128,16 @@ Insertion is the latest rising arrival at a register or memory clock pin, counte
 the clock port, and skew is the spread of those arrivals. Both come from the late
 analysis without the OCV derate, with each port driven by the ``BUFx4_ASAP7_75t_R`` that
 the block's constraints assume. The early to late spread runs from the earliest arrival
-of the early analysis to the latest of the late one. In route_21, ``clk`` has 17,561
+of the early analysis to the latest of the late one. In route_22, ``clk`` has 17,577
 such pins and ``pclk`` 138. The spare flip-flops are not among them, because their clock
 pins are tied.
 
-route_21 keeps the clock structure of route_20, in which each memory's clock is gated by
-its access, and each register cluster of a clock gate has its own copy of the gate with a
-leaf buffer below it, as the specification describes (Pisces-RSB specification, sections "Memory clocks"
-and "Clock tree").
+route_22 keeps the clock structure of route_21 and route_20, in which each memory's clock
+is gated by its access, and each register cluster of a clock gate has its own copy of the
+gate with a leaf buffer below it, as the specification describes (Pisces-RSB
+specification, sections "Memory clocks" and "Clock tree").
 
-.. list-table:: Clock insertion and skew (route_21, clock report, scripts/report_clock.tcl)
+.. list-table:: Clock insertion and skew (route_22, clock report, scripts/report_clock.tcl)
    :header-rows: 1
 
    * - Clock
@@ -148,37 +147,40 @@ and "Clock tree").
      - Early to late spread (ps)
    * - ``clk``
      - SS
-     - 345.3
-     - 25.1
-     - 43.5
+     - 361.9
+     - 34.8
+     - 55.8
    * - ``clk``
      - TT
-     - 281.6
-     - 28.3
-     - 41.3
+     - 300.3
+     - 41.6
+     - 56.0
    * - ``clk``
      - FF
-     - 250.7
-     - 33.2
-     - 43.7
+     - 270.7
+     - 49.7
+     - 60.9
    * - ``pclk``
      - SS
-     - 172.6
-     - 2.1
-     - 13.3
+     - 178.0
+     - 4.0
+     - 13.0
    * - ``pclk``
      - TT
-     - 129.1
-     - 3.1
-     - 10.6
+     - 128.6
+     - 4.4
+     - 10.1
    * - ``pclk``
      - FF
-     - 105.2
-     - 3.4
-     - 8.8
+     - 103.4
+     - 5.8
+     - 9.2
 
-The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew,
-and route_21 meets both. It sets none at TT or FF.
+The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew.
+route_22 meets the skew target and misses the insertion target by 11.9 ps. The latest
+sinks, the clock pins of the two staging memories, hang on a third-level buffer that
+drives 19 sectors, and every cell on their path is SLVT already. Setup and hold are met
+with the tree as it is. The specification sets no target at TT or FF.
 
 The Liberty views give each clock pin's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, indexed by the transition at the pin. They count from an ideal
@@ -187,7 +189,7 @@ the report. The table gives them for a rising edge with a 20 ps transition, besi
 mean arrival at the block's registers that the functional SDC view states in its header.
 That mean carries the constraints' driver and OCV derate.
 
-.. list-table:: Clock pin insertion (route_21, Liberty views and functional SDC view)
+.. list-table:: Clock pin insertion (route_22, Liberty views and functional SDC view)
    :header-rows: 1
 
    * - Clock
@@ -197,41 +199,42 @@ That mean carries the constraints' driver and OCV derate.
      - Register mean, SDC header (ps)
    * - ``clk``
      - SS
-     - 291.1
-     - 331.2
-     - 316.1
+     - 292.8
+     - 344.2
+     - 316.0
    * - ``clk``
      - TT
-     - 232.5
-     - 271.2
-     - 252.1
+     - 233.4
+     - 286.4
+     - 253.5
    * - ``clk``
      - FF
      - 200.1
-     - 241.0
-     - 218.7
+     - 258.5
+     - 221.2
    * - ``pclk``
      - SS
-     - 150.4
-     - 165.3
-     - 165.2
+     - 135.0
+     - 147.0
+     - 170.9
    * - ``pclk``
      - TT
-     - 114.6
-     - 125.1
-     - 123.2
+     - 102.0
+     - 112.1
+     - 123.5
    * - ``pclk``
      - FF
-     - 93.5
-     - 102.0
-     - 99.9
+     - 83.3
+     - 92.6
+     - 98.0
 
 Balance your clock tree to the Liberty figures at the transition that your tree delivers
 at each pin, the maximum for late and the minimum for early arrivals, as you would for
 any sink with that much insertion. The port budgets below count from the mean arrival at
 the block's registers, so the registers of the front end and the FFT engine must see
 their clock at about that time. In the Liberty view at SS, the ``clk`` pin presents
-3.0 fF and the ``pclk`` pin 2.5 fF.
+2.8 fF and the ``pclk`` pin 14.4 fF, most of it the wire from the pin to the first buffer
+of the ``pclk`` tree.
 
 Resets
 ------
@@ -306,7 +309,7 @@ The view check times the ports once with the SS and FF Liberty models in a top l
 once flat with the netlist and the parasitics of the same corner. The table gives the
 worst slack of each interface.
 
-.. list-table:: Port slack, flat and with the Liberty model (route_21, view check, scripts/check_views.py)
+.. list-table:: Port slack, flat and with the Liberty model (route_22, view check, scripts/check_views.py)
    :header-rows: 1
 
    * - Interface
@@ -315,32 +318,35 @@ worst slack of each interface.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - ingress
-     - 173.3
-     - 173.7
-     - 21.7
-     - 21.9
+     - 167.9
+     - 168.2
+     - 12.7
+     - 12.7
    * - emission
-     - 143.2
-     - 143.4
-     - 55.4
-     - 55.5
+     - 156.1
+     - 156.4
+     - 58.7
+     - 58.8
    * - ``fft_ready``
-     - 18.4
-     - 18.7
-     - 23.1
-     - 23.5
+     - 16.3
+     - 16.6
+     - 22.6
+     - 22.7
    * - APB
-     - 5,007.1
-     - 5,006.9
-     - 9.9
-     - 10.0
+     - 5,022.0
+     - 5,020.7
+     - 7.6
+     - 5.6
 
-The model agrees with the flat timing within 0.4 ps at every port slack in the table,
-and the check passes all 21 of its items. At SS the model gives ``fft_ready`` 78.8 ps of
-hold and the flat timing 82.6 ps, 3.7 ps apart against the check's limit of 5 ps. The
-spare cells moved some port logic in the row bands. Against route_20 the emission
-outputs lost 17.6 ps and ``fft_ready`` 9.4 ps of setup slack at SS, and the ingress
-inputs 7.4 ps of hold slack at FF. Every port keeps its budget.
+The model agrees with the flat timing within 0.3 ps at every ingress, emission and
+``fft_ready`` slack in the table. At the APB ports it reads less slack than the flat
+timing, by 1.3 ps of setup at SS and 2.0 ps of hold at FF, and the widest difference of
+any item is 2.2 ps of setup at FF, all within the check's limit of 5 ps. The check passes
+all 21 of its items. At SS the model gives ``fft_ready`` 66.1 ps of hold and the flat
+timing 65.6 ps. Against route_21 the ingress inputs lost 5.4 ps of setup slack at SS and
+9.0 ps of hold slack at FF, ``fft_ready`` lost 2.1 ps of setup slack at SS, the APB
+inputs 2.3 ps of hold slack at FF, and the emission outputs gained 12.9 ps of setup
+slack. Every port keeps its budget.
 
 This item failed on route_19. There the model gave a rising ``fft_ready`` 14.3 ps more
 hold constraint than the timer at SS, so the model's hold slack of 67.0 ps at SS lay
@@ -351,7 +357,7 @@ the same netlist, parasitics and constraints with both pins driven without slew 
 compares the worst hold constraint of each input edge with the first entry of the
 model's table.
 
-.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_21, model hold probe, scripts/model_hold_probe.py)
+.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_22, model hold probe, scripts/model_hold_probe.py)
    :header-rows: 1
 
    * - Corner
@@ -360,27 +366,25 @@ model's table.
      - Falling input, model (ps)
      - Falling input, timer (ps)
    * - SS
-     - 195.18
-     - 195.13
-     - 203.50
-     - 199.08
+     - 197.75
+     - 197.74
+     - 214.32
+     - 214.32
    * - TT
-     - 176.64
-     - 176.59
-     - 179.01
-     - 175.64
+     - 173.74
+     - 173.79
+     - 183.95
+     - 184.03
    * - FF
-     - 170.23
-     - 170.33
-     - 168.47
-     - 168.38
+     - 172.55
+     - 172.60
+     - 171.43
+     - 171.48
 
-On route_21 the model's hold constraint for a rising ``fft_ready`` agrees with the
-timer's within 0.10 ps at every corner. The falling input reads 4.42 ps more in the model
-than in the timer at SS and 3.37 ps more at TT, and the two agree within 0.09 ps at FF.
-At SS and TT the falling input now has the larger constraint in both the model and the
-timer, so the falling edge's difference reaches the worst hold slack that the view check
-compares. That is the 3.7 ps at SS above, within the check's limit of 5 ps.
+On route_22 the model's hold constraint agrees with the timer's within 0.1 ps for both
+input edges at every corner. On route_21 the falling input read 4.42 ps more in the model
+than in the timer at SS, which put the model's ``fft_ready`` hold slack at SS 3.7 ps
+below the flat timing's.
 
 The cause inside the timing model writer was not found. The writer can therefore still
 give an input edge as much as 14.3 ps more hold constraint than the timer on another
@@ -396,9 +400,9 @@ no combinational path from an input to an output.
 The sign-off times the block flat in both modes at each corner, with the 5% OCV derate
 and the clock uncertainties of the constraints. The table gives the worst setup and hold
 slack of each mode and corner. Paths that end at an output port are reported apart, and
-they keep at least 63.8 ps of setup and 53.7 ps of hold in both modes.
+they keep at least 52.5 ps of setup and 53.5 ps of hold in both modes.
 
-.. list-table:: Worst slack (route_21, record run at commit bcff6b7)
+.. list-table:: Worst slack (route_22, record run at commit 980dfcc)
    :header-rows: 1
 
    * - Mode
@@ -407,37 +411,37 @@ they keep at least 63.8 ps of setup and 53.7 ps of hold in both modes.
      - Hold (ps)
    * - functional
      - SS
-     - 12.8
-     - 28.1
+     - 18.5
+     - 26.9
    * - functional
      - TT
-     - 121.8
-     - 17.7
+     - 123.8
+     - 17.0
    * - functional
      - FF
-     - 174.2
-     - 9.0
+     - 175.5
+     - 7.0
    * - scan shift
      - SS
-     - 232.2
-     - 28.1
+     - 193.0
+     - 26.9
    * - scan shift
      - TT
-     - 382.1
-     - 17.7
+     - 375.0
+     - 17.0
    * - scan shift
      - FF
-     - 465.9
-     - 9.0
+     - 460.0
+     - 7.0
 
 Because the port budgets count from the mean clock arrival at the port registers, the
 sign-off also measures the port register skew, which is the largest distance of any
-such register's clock arrival from that mean. ``clk`` has 303 port registers and
+such register's clock arrival from that mean. ``clk`` has 305 port registers and
 ``pclk`` 80. The limit is 5% of the clock period, which is 37.0 ps for ``clk`` in the
 functional mode and 500 ps for ``pclk`` and for both clocks in scan shift. The scan
 shift mode gives the same skews as the functional mode.
 
-.. list-table:: Port register skew, functional mode (route_21, record run at commit bcff6b7)
+.. list-table:: Port register skew, functional mode (route_22, record run at commit 980dfcc)
    :header-rows: 1
 
    * - Clock
@@ -446,27 +450,27 @@ shift mode gives the same skews as the functional mode.
      - Limit (ps)
    * - ``clk``
      - SS
-     - 7.0
+     - 7.8
      - 37.0
    * - ``clk``
      - TT
-     - 12.3
+     - 14.2
      - 37.0
    * - ``clk``
      - FF
-     - 16.2
+     - 19.2
      - 37.0
    * - ``pclk``
      - SS
-     - 1.0
+     - 0.8
      - 500
    * - ``pclk``
      - TT
-     - 1.2
+     - 2.0
      - 500
    * - ``pclk``
      - FF
-     - 1.2
+     - 2.8
      - 500
 
 Interrupt
@@ -483,57 +487,59 @@ Power
 
 The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and ``VSS``
 48, each 1.6 um wide, running north to south from 2.151 um to 120.969 um above the die's
-south edge (route_21, route_20 and route_19, abstract). Straps of one net stand 10 um apart, and the two nets
-alternate every 5 um.
+south edge (route_22, route_21, route_20 and route_19, abstract). Straps of one net stand
+10 um apart, and the two nets alternate every 5 um.
 
 The kit's memory models give leakage and power at the typical corner only, so every
 figure that includes the memories is an estimate.
 
-.. list-table:: Leakage at TT after the Vt recovery (route_21, Vt recovery stage)
+.. list-table:: Leakage at TT after the Vt recovery (route_22, Vt recovery stage)
    :header-rows: 1
 
    * - Group
      - Leakage (uW)
    * - sequential cells
-     - 9.2
+     - 8.8
    * - combinational cells
-     - 13.9
+     - 13.0
    * - clock network
-     - 25.6
+     - 33.2
    * - logic cells in all
-     - 48.7
+     - 55.0
    * - of which spare cells
      - 0.15
    * - memories (estimate)
      - 2,449.1
    * - block (estimate)
-     - 2,497.8
+     - 2,504.1
 
-The clock report of route_21 gives the same 25.6 uW at TT for the 3,351 cells of the
+The clock report of route_22 gives the same 33.2 uW at TT for the 3,570 cells of the
 clock network. The spare cells count among the sequential and combinational cells.
+Before the Vt recovery the logic cells leak 62.9 uW, 20.9 uW of it in the combinational
+cells, and the recovery changes no other group.
 
 The sign-off's power check computes the power at TT from the activity of the bench's
-workload run at 1.35 GHz, without glitches. For route_21 the figures are those of the
+workload run at 1.35 GHz, without glitches. For route_22 the figures are those of the
 record run. The memories' power is only what their typical Liberty views and the
 sign-off configuration's full-load figures state, so every figure that includes it is an
 estimate. The parts are summed from the power of each instance, and the clock network is
 every cell that the clock report lists.
 
-.. list-table:: Power on the workload at TT (route_21, power check of the record run, scripts/power_by_part.py)
+.. list-table:: Power on the workload at TT (route_22, power check of the record run, scripts/power_by_part.py)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - block (estimate)
-     - 85.5
+     - 87.2
    * - memories (estimate)
-     - 71.5, or 84% of the block
-   * - clock network, 3,351 cells
-     - 8.7
+     - 71.5, or 82% of the block
+   * - clock network, 3,570 cells
+     - 9.4
    * - registers and latches
-     - 3.8
+     - 4.2
    * - other logic
-     - 1.5
+     - 2.1
    * - spare cells, 1,136
      - below 0.05
 
@@ -548,7 +554,7 @@ drop of the chip grid up to those pins adds to the block's own. If your chip hol
 static drop from its supply to the block's cells within the same 3%, the chip grid may
 take only what the block leaves.
 
-.. list-table:: Static IR drop at TT (route_21, record run at commit bcff6b7)
+.. list-table:: Static IR drop at TT (route_22, record run at commit 980dfcc)
    :header-rows: 1
 
    * - Rail
@@ -557,53 +563,54 @@ take only what the block leaves.
      - Worst cell and position (um)
      - Left to the chip grid within 3% (mV)
    * - ``VDD``
-     - 1.22
-     - 8.5
-     - ``clock_sector_32`` at (188.406, 16.47)
-     - 12.5
+     - 1.81
+     - 12.7
+     - ``clock_leaf_188`` at (267.084, 120.15)
+     - 8.3
    * - ``VSS``
-     - 0.82
-     - 5.7
-     - ``_079487_`` at (206.415, 86.94)
-     - 15.3
+     - 1.06
+     - 7.4
+     - ``clock_h3_1`` at (152.82, 18.36)
+     - 13.6
 
-Every figure in this table is an estimate, because it rests on the memories' power.
-The worst drop on ``VDD`` lies in the row band below the centre, at a sector buffer of
-the clock tree. M5 straps cross the row rails every 5.4 um over the whole core. Release
-1.1 (route_20) dropped 1.18% on ``VDD`` and 0.82% on ``VSS``, and release 1.0
-(route_19) 2.17% and 1.57%, where branch buffers that toggled in every cycle stood.
-route_18, with M5 straps every 10.8 um, failed the sign-off with 3.79% on ``VDD``.
+Every figure in this table is an estimate, because it rests on the memories' power. The
+worst drop on ``VDD`` lies near the north edge east of the centre, at a leaf buffer of
+the clock tree, and the worst on ``VSS`` at a third-level buffer of the tree. M5 straps
+cross the row rails every 5.4 um over the whole core. Release 1.2 (route_21) dropped
+1.22% on ``VDD`` and 0.82% on ``VSS``, release 1.1 (route_20) 1.18% and 0.82%, and
+release 1.0 (route_19) 2.17% and 1.57%, where branch buffers that toggled in every cycle
+stood. route_18, with M5 straps every 10.8 um, failed the sign-off with 3.79% on ``VDD``.
 
 Scan
 ----
 
 The block has 12 scan chains with ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Hold ``scan_en`` low in functional mode, where it is the shift enable and the test enable
-of every clock gate. The chains are stitched after placement, and they hold 17,680 flops.
+of every clock gate. The chains are stitched after placement, and they hold 17,696 flops.
 The 142 spare flops are on no chain until a change uses them (section "Spare cells").
 
-.. list-table:: Scan chains (route_21, scan flush of the release run, scripts/scan_flush.sh)
+.. list-table:: Scan chains (route_22, scan flush of the own checks, scripts/scan_flush.sh)
    :header-rows: 1
 
    * - Chains
      - Flops in each
      - Output against input
-   * - 0 to 3
+   * - 0 to 7
+     - 1,475
+     - inverted
+   * - 8 to 11
      - 1,474
      - not inverted
-   * - 4 to 11
-     - 1,473
-     - inverted
 
 Chain 0 is the only chain that passes through the ``pclk`` domain, and it has a lockup
-latch at each crossing. ``scan_lockup_0_210`` is clocked from ``clk`` and passes the
-chain into the APB registers, and ``scan_lockup_0_348`` is clocked from ``pclk`` and
-passes it back (route_21, netlist). You can therefore shift all 12 chains at once with
+latch at each crossing. ``scan_lockup_0_337`` is clocked from ``clk`` and passes the
+chain into the APB registers, and ``scan_lockup_0_475`` is clocked from ``pclk`` and
+passes it back (route_22, netlist). You can therefore shift all 12 chains at once with
 both clocks driven from the tester clock.
 
 The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
 It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
-flush of route_21 shifted all 12 chains for 3,012 cycles of 10 ns and passed on each.
+flush of route_22 shifted all 12 chains for 3,014 cycles of 10 ns and passed on each.
 
 Spare cells
 -----------

@@ -11,11 +11,11 @@ route_9,1046712,global_route,,,,1,,58669,,,clock gates of 64 or more registers m
 route_10,1046712,route,10.3,0.0,4.1,0,0,58669,61.9,78247,M2 cut 0.25; no overflow before or after repair; 0 router DRC after 5 iterations; worst hold at FF; ECO found no violations and kept the layout; a rerun from the clock tree gave identical files
 route_11,a503ac3,global_route,,,,2,,58669,,,ingress fix; after repair two horizontal edges one track over at the south end of the memory column with M2 0.25 and M4 0.10; stopped
 route_12,a503ac3,global_route,,,,1,,58669,,,M2 0.20 and M4 0.05; one edge one track over in the south row band of the west bank group; stopped
-route_13,a503ac3,global_route,,,,1,,58669,,,M2 0.15; the same band, one edge, 0 edges short of tracks; stopped
+route_13,a503ac3,global_route,,,,1,,58669,,,"M2 0.15; the same band, one edge, 0 edges short of tracks; stopped"
 route_14,9dfee9d,route,25.0,0.0,3.3,1,0,58669,61.8,77763,up to two edges one track over allowed into detailed routing; 0 router DRC; ECO kept the layout; memory clock buffers renamed apart from their nets; layout of the first full sign-off after RTL fixes
 route_15,1744e69,route,24.0,0.0,0.1,2,0,58669,,,scan stitch keeps lockup latches off synchronizer first stages; 0 router DRC; crossings and structure pass at sign-off
-route_16,369ce0a,route,29.5,0.0,1.7,0,0,56608,64.0,77197,frozen outline 476.496 x 118.800 um; grid with own M6 and M7 straps and a 10 um mesh; Vt recovery to RVT 84.4%; whole sign-off fails only on stale pending rows (IR 1.82%, DRC 0, hold +0.96 ps)
-route_17,130e55b,route,29.4,0.0,9.7,0,0,56608,64.4,79956,ECO keeps 5 ps of hold at every corner (3341 cells changed, 6468 nets rerouted, 0 router DRC); after Vt recovery setup +12.2 ps at SS and RVT 84.8%
+route_16,369ce0a,route,29.5,0.0,1.7,0,0,56608,64.0,77197,"frozen outline 476.496 x 118.800 um; grid with own M6 and M7 straps and a 10 um mesh; Vt recovery to RVT 84.4%; whole sign-off fails only on stale pending rows (IR 1.82%, DRC 0, hold +0.96 ps)"
+route_17,130e55b,route,29.4,0.0,9.7,0,0,56608,64.4,79956,"ECO keeps 5 ps of hold at every corner (3341 cells changed, 6468 nets rerouted, 0 router DRC); after Vt recovery setup +12.2 ps at SS and RVT 84.8%"
 route_18,864be06,route,14.4,0.0,-3.6,0,0,56608,65.7,80459,clock tree built from the registers up (eight stages; gate copies as leaf drivers; Vt balance at the tree and after routing); clock report SS insertion 339.6 ps skew 33.6 ps; balance and ECO (2085 cells changed) end at setup 12.5 ps and hold 9.1 ps; after Vt recovery setup 12.0 ps at SS and RVT 79.7%
 tree_0,68b8e11,cts,12.13,,5.02,,,56608,,,clock report at the tree stage SS insertion/skew 480.9/63.6 ps; 4617 hold buffers; clock network TT leakage 107.9 uW; tree of route_17 built again
 tree_1,0debb01,cts,-33.60,,1.56,,,56608,,,clock report at the tree stage SS insertion/skew 489.7/134.8 ps; 7402 hold buffers; clock network TT leakage 108.1 uW
@@ -36,7 +36,7 @@ route_19,e9bfb4f,route,16.2,0.0,7.3,0,0,56608,65.7,80087,M5 straps every 5.4 um 
 gate_1,,cts,,,,,,56608,,,memory gates on their own leaf buffers and gate copies of at most 12 registers within 30 um on BUFx4f leaves; sectors of 8 unbounded; arrivals 329.4 to 403.3 ps after balance at placement; stopped at the tree stage; run from the working tree
 gate_2,,route,12.8,0.0,28.4,0,0,56608,,,gate copies of at most 16 within 40 um on BUFx6f; sectors of 16 unbounded; clock report SS insertion/skew 354.4/42.3 ps (missed); clock network 8.3 mW and memories 3.0 mW at TT; run from the working tree
 gate_3,,cts,,,,,,56608,,,clusters of 24 within 50 um on BUFx8 and memory sectors of 4; one sector 193 um across; arrivals 312.9 to 387.7 ps at placement; stopped at the tree stage; run from the working tree
-gate_4,,cts,,,,,,56608,,,as gate_3 with sectors bounded to 50 um; arrivals 315.7 to 343.5 ps at placement, median 8 ps later than gate_2; stopped at placement; run from the working tree
+gate_4,,cts,,,,,,56608,,,"as gate_3 with sectors bounded to 50 um; arrivals 315.7 to 343.5 ps at placement, median 8 ps later than gate_2; stopped at placement; run from the working tree"
 route_20,61ecad8,route,26.3,0.0,30.6,0,0,56608,64.5,79679,gate_5: gate copies of at most 16 within 40 um on BUFx6f with sectors of 12 within 50 um and memory sectors of 4; clock report SS insertion 340.2 ps skew 30.0 ps; clock network 8.7 mW and memories 3.0 mW at TT; TT logic leakage 58.7 to 52.1 uW after Vt recovery
 gate_6,,route,10.2,0.0,28.3,0,0,56608,,,clusters of 24 within 50 um on BUFx12f with the bounded sectors of route_20; clock report SS insertion/skew 355.3/41.1 ps (missed); clock network 7.5 mW at TT; run from the working tree
 spare_1,,route,15.9,0.0,26.1,0,0,56608,,,71 spare clusters placed FIRM before global placement; the logic settled differently around them and the tree took more SLVT; TT logic leakage 58.3 uW after Vt recovery (clock cells 35.2 uW) over 52.1 uW plus the spares' 0.15 uW; run from the working tree
@@ -48,3 +48,8 @@ eco_3,,eco,-14.7,-27.4,3.3,,0,56608,,,100 spares and 201 nets: eco_1's terms wit
 eco_4,,eco,-10.7,-19.1,3.1,,0,56608,,,101 spares and 202 nets: read of bit 7 from the buffered copies and idle of stream 2 through a BUFx2; bound by stream 1's idle rise and stream 0's flag QN; run from the working tree
 eco_5,,eco,-46.0,-46.0,3.2,,0,56608,,,102 spares and 203 nets: rise buffer moved to c52 (the NOR2 then drove 20 um to it); reverted; run from the working tree
 eco_6,95714c1,eco,11.9,0.0,3.3,,0,56608,64.7,80585,101 spares and 202 nets: stream 1's rise as one NAND2 folded with the reset into the AOI22; stream 0's flag copied west by an XOR2; whole sign-off SIGNOFF PASS with --record
+vt_0,1bf8297,vt_recovery,12.8,0.0,9.0,,0,56608,64.7,80585,route_21 rebuilt with the old recovery (router's extraction; 30 ps kept; floors of 0 ps setup and 5 ps hold in the functional mode); sign-off --only parasitics slack on eco.def and final.def: func setup at SS 20.7 ps before and 12.8 ps after; flow read 17.9 and 18.4 ps
+vt_1,,vt_recovery,22.6,0.0,9.0,,0,56608,,,"route_21 rebuilt (figures the flow's, the others the sign-off's after the recovery); OpenROAD's extraction; 12 ps kept; swapped cells on and beside each path that lost a figure returned: a TT setup loss of 0.05 ps with no swapped cell near its path returned every swap; run from the working tree"
+vt_2,d04acea,vt_recovery,15.6,0.0,7.0,,0,56608,65.1,82655,route_22; each band checked on the six functional figures and groups that lower one returned in halves; floor at the flow's SS setup WNS (15.5 ps); sign-off func setup at SS 18.5 ps before and 15.6 ps after: the flow read the worst port path 3 ps worse than the sign-off
+vt_3,eae0749,vt_recovery,18.5,0.0,7.0,,0,56608,65.1,82655,route_22; scan_en held low; floor at the worst SS setup between registers and memories (23.5 ps); sign-off before and after equal or better in all 12 figures; 10399 cells to RVT; TT logic leakage 62.9 to 55.0 uW
+route_22,eae0749,route,14.5,0.0,27.3,0,0,56608,65.1,82655,RTL with the drain interrupt and desc_near_full; pins spares outline and clock structure of route_21; timing ECO 3248 cells; clock report SS insertion 361.9 ps (over 350) skew 34.8 ps; 3570 clock cells 830 SLVT; hold repair at the tree 3957 cells
