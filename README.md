@@ -200,8 +200,7 @@ Open:
   difference inside the writer was not found.
 - The write queues are guaranteed not to overflow up to two samples a cycle over all
   ports (specification, section "Sample storage"), while no run lost a symbol at up to
-  2.5. The latency table of the specification adds up to 21 cycles, and the testbench
-  measures 23 at four lanes and 24 at two, counted as the specification now gives.
+  2.5.
 - Gating whole lanes or streams higher in the tree, above the gate copies, was not
   tried.
 - Survivors 5 and 6 of the mutant draw have no test. Survivor 5 inverts the clock at
