@@ -8,7 +8,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance timing_eco vt_recovery final gds views floorplan_picture route_picture report_clock report_utilization report_vt_mix picture early check_floorplan clean FORCE
+.PHONY: all synth regfile_lef floorplan pdn scan_swap place scan_stitch detail_place cts route balance timing_eco vt_recovery final gds views floorplan_picture route_picture report_clock report_leakage report_utilization report_vt_mix picture early check_floorplan clean FORCE
 
 all: picture
 
@@ -311,6 +311,13 @@ report_clock: $(LAYOUT_DEF) $(REGFILE_LEF)
 	grep -h "report_clock:" $(BUILD)/reports/clock_ss.log $(BUILD)/reports/clock_tt.log $(BUILD)/reports/clock_ff.log; \
 	exit $$status
 
+# TT leakage of the logic cells against its target
+report_leakage: $(LAYOUT_DEF) $(REGFILE_LEF)
+	@mkdir -p $(BUILD)/reports
+	@openroad -exit scripts/report_leakage.tcl > $(BUILD)/reports/leakage_tt.log 2>&1; status=$$?; \
+	grep -h "report_leakage:" $(BUILD)/reports/leakage_tt.log; \
+	exit $$status
+
 # power of the final layout by part
 # It reads a sign-off run that held the power check and the clock report's
 # listing of the clock network at TT, so run report_clock first.
@@ -457,7 +464,7 @@ signoff:
 	$(MAKE) final gds views
 	@status=0; \
 	$(MAKE) -k scan_flush xcheck equiv NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) -k report_clock report_utilization report_vt_mix check_floorplan check_layout check_views || status=1; \
+	$(MAKE) -k report_clock report_leakage report_utilization report_vt_mix check_floorplan check_layout check_views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	test $$status -eq 0 || { echo "signoff: at least one check failed, see above"; exit 1; }
 
