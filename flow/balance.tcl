@@ -19,8 +19,10 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 # The routed wires differ from the placement estimate that the tree was
 # balanced with, so the Vt choice is made again from extracted parasitics.
 # Only masters of the same footprint are swapped, so the wires stay as they
-# are and the ECO that follows times the result.
-balance_clock_tree balance
+# are and the ECO that follows times the result. The leaf drivers take the
+# lowest-leakage Vt within the tolerance, which spends SLVT only where the
+# skew needs it.
+balance_clock_tree balance $clock_balance_tolerance
 check_clock_stages balance $clock_stages
 check_gate_test_enables balance
 report_worst_slack -max

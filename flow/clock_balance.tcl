@@ -5,6 +5,12 @@
 # registers. A cell's delay is taken to scale by 1.35 from LVT to RVT and by
 # 0.8 from LVT to SLVT. The cells keep their footprint and pins, so nothing
 # moves and a routed tree needs no new wires.
+#
+# With a tolerance, each leaf driver (leaf buffer, gate copy and memory gate)
+# instead takes the lowest-leakage Vt that keeps the mean arrival of its
+# registers within the tolerance of the median, and falls back to the nearest
+# otherwise. Every pass takes the median again, so a tolerance given to more
+# than one pass lets the arrivals creep later.
 
 proc clock_driver_output {inst} {
     $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
@@ -40,8 +46,9 @@ proc sink_spread {pins} {
     list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]
 }
 
-proc balance_clock_tree {stage} {
+proc balance_clock_tree {stage {tolerance 0.0}} {
     set block [ord::get_db_block]
+    # Vt classes in order of leakage, lowest first
     set vt_scale {R 1.35 L 1.0 SL 0.8}
 
     # walk the clk tree and note each cell's registers
@@ -100,13 +107,25 @@ proc balance_clock_tree {stage} {
                 }
                 set arrival [mean_pin_arrival [dict get $cell_sinks [$inst getName]]]
                 set delay [expr {[clock_pin_arrival [clock_driver_output $inst]] - [clock_pin_arrival [clock_driver_input $inst]]}]
-                set best $vt
-                set best_error [expr {abs($arrival - $target)}]
-                foreach {candidate scale} $vt_scale {
-                    set predicted [expr {$arrival + $delay * ($scale / [dict get $vt_scale $vt] - 1.0)}]
-                    if {abs($predicted - $target) < $best_error - 3.0} {
-                        set best $candidate
-                        set best_error [expr {abs($predicted - $target)}]
+                set best ""
+                if {$tolerance > 0.0 && $level eq "leaf"} {
+                    foreach {candidate scale} $vt_scale {
+                        set predicted [expr {$arrival + $delay * ($scale / [dict get $vt_scale $vt] - 1.0)}]
+                        if {abs($predicted - $target) <= $tolerance} {
+                            set best $candidate
+                            break
+                        }
+                    }
+                }
+                if {$best eq ""} {
+                    set best $vt
+                    set best_error [expr {abs($arrival - $target)}]
+                    foreach {candidate scale} $vt_scale {
+                        set predicted [expr {$arrival + $delay * ($scale / [dict get $vt_scale $vt] - 1.0)}]
+                        if {abs($predicted - $target) < $best_error - 3.0} {
+                            set best $candidate
+                            set best_error [expr {abs($predicted - $target)}]
+                        }
                     }
                 }
                 if {$best ne $vt} {

@@ -294,17 +294,31 @@ puts "cts: [llength $drivers] ungated leaf buffers on [llength $branches] branch
 # The sectors are halved by count three times, and each part gets a buffer
 # at its centre, so that every sector has the same three stages below the
 # root and the centre, which holds more than half of the registers, gets its
-# share of buffers. A part is cut across y unless it is three times wider
-# than high, which keeps the bands above and below the banks apart from the
-# second level on.
+# share of buffers. Each part is cut across the axis that leaves the smaller
+# sum of distances from the sectors to the centres of their halves, which
+# keeps each buffer's wire short whatever the shape of the part.
+proc spread {items} {
+    lassign [centroid $items] x y
+    set sum 0.0
+    foreach item $items {
+        set sum [expr {$sum + abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    }
+    return $sum
+}
+
 proc split_by_count {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$width >= 3 * $height ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    set half [expr {[llength $items] / 2}]
+    set best ""
+    foreach axis {1 2} {
+        set sorted [lsort -real -index $axis $items]
+        set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+        set cost [expr {[spread [lindex $halves 0]] + [spread [lindex $halves 1]]}]
+        if {$best eq "" || $cost < $best} {
+            set best $cost
+            set chosen $halves
+        }
+    }
+    return $chosen
 }
 set tree_nets {}
 set parts [list $sectors]

@@ -80,6 +80,11 @@ set sector_fanout 12
 set sector_span 50.0
 set memory_sector_fanout 4
 
+# Arrival window around the median, in ps, within which the routed balance
+# picks the leaf drivers' Vt by leakage. Twice the window stays well inside
+# the skew target of 40 ps at SS.
+set clock_balance_tolerance 8.0
+
 # pins
 # Every signal pin is placed from the table of release 1.1's pins.
 set pin_layer_horizontal M4

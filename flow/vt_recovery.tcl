@@ -25,10 +25,10 @@ file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
 # read the parasitics
-# The router's own extraction read 18 ps more setup slack than OpenROAD's on
-# route_21's worst path after the recovery, so the recovery and its guard
-# time the layout on OpenROAD's extraction (flow/extract.tcl). The swaps
-# leave every wire as it is, so one extraction serves before and after.
+# The recovery and its guard time the layout on OpenROAD's extraction
+# (flow/extract.tcl), as the sign-off does, since the router's own reads more
+# setup slack. The swaps leave every wire as it is, so one extraction serves
+# before and after.
 foreach corner {ss tt ff} {
     read_spef -corner $corner $build_dir/eco.spef
 }
