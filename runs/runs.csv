@@ -53,3 +53,9 @@ vt_1,,vt_recovery,22.6,0.0,9.0,,0,56608,,,"route_21 rebuilt (figures the flow's,
 vt_2,d04acea,vt_recovery,15.6,0.0,7.0,,0,56608,65.1,82655,route_22; each band checked on the six functional figures and groups that lower one returned in halves; floor at the flow's SS setup WNS (15.5 ps); sign-off func setup at SS 18.5 ps before and 15.6 ps after: the flow read the worst port path 3 ps worse than the sign-off
 vt_3,eae0749,vt_recovery,18.5,0.0,7.0,,0,56608,65.1,82655,route_22; scan_en held low; floor at the worst SS setup between registers and memories (23.5 ps); sign-off before and after equal or better in all 12 figures; 10399 cells to RVT; TT logic leakage 62.9 to 55.0 uW
 route_22,eae0749,route,14.5,0.0,27.3,0,0,56608,65.1,82655,RTL with the drain interrupt and desc_near_full; pins spares outline and clock structure of route_21; timing ECO 3248 cells; clock report SS insertion 361.9 ps (over 350) skew 34.8 ps; 3570 clock cells 830 SLVT; hold repair at the tree 3957 cells
+tree_0,,balance,23.0,,17.0,0,,56608,,,"route_22's placement; top-tree parts cut across the axis with the smaller summed distance to the halves' centres; clock report SS insertion 337.3 ps skew 19.9 ps; 774 SLVT clock cells; clock leakage 31.1 uW at TT; run from the working tree"
+tree_1,,route,,,,3,,56608,,,"as tree_0 with an 8 ps Vt window at every level of both balance passes; global route overflowed after repair (3 gcell edges) and the run stopped; run from the working tree"
+tree_2,,balance,14.0,,16.4,0,,56608,,,"as tree_0 with an 8 ps Vt window on the leaf drivers in both balance passes; routed median 8 ps later; clock report SS insertion 351.6 ps (over 350) skew 23.2 ps; 293 SLVT; clock leakage 16.8 uW; run from the working tree"
+tree_3,,balance,23.7,,21.7,0,,56608,,,"tree_0's routed database; 8 ps window at every level in the routed pass only; SS insertion 341.9 ps skew 22.3 ps; 590 SLVT; clock leakage 27.2 uW; run from the working tree"
+tree_4,,balance,19.1,,20.1,0,,56608,,,"tree_0's routed database; 8 ps window on the leaf drivers in the routed pass only; SS insertion 337.3 ps skew 19.9 ps; 438 SLVT; clock leakage 22.2 uW; run from the working tree, taken into the flow"
+route_23,7e1f8eb,route,19.8,0.0,24.4,0,0,56608,65.0,82078,"RTL of release 1.4 on route_22's placement; top tree by the axis rule and routed balance with the 8 ps window; clock report SS insertion 337.6 ps skew 20.1 ps; 3570 clock cells 438 SLVT; TT logic leakage 52.8 to 44.1 uW across the recovery; hold repair at the tree 3770 cells; timing ECO 3240 cells"

@@ -3,20 +3,20 @@ pisces_rsb,bench_lanes,4
 pisces_rsb,bench_latency_cycles,23
 pisces_rsb,bench_symbol_cycles,1024
 pisces_rsb,bench_traffic_start_ns,20224
-pisces_rsb,cell_area_um2,13513.1
+pisces_rsb,cell_area_um2,13493.6
 pisces_rsb,core_area_um2,56607.7
 pisces_rsb,die_area_um2,59198.1
 pisces_rsb,excepted_endpoints,336
 pisces_rsb,exceptions,24
-pisces_rsb,hold_slack_ns,0.006996
+pisces_rsb,hold_slack_ns,0.006495
 pisces_rsb,max_delays_ns,0.7407
 pisces_rsb,period_ns,0.7407
-pisces_rsb,power_mw,87.2374
-pisces_rsb,setup_slack_ns,0.0185
+pisces_rsb,power_mw,86.928
+pisces_rsb,setup_slack_ns,0.025127
 pisces_rsb,symbol_lane_cycles,4096
 pisces_rsb,synth_cells,61860
 pisces_rsb,timed_endpoints,79152
-pisces_rsb,wire_length_um,769532
+pisces_rsb,wire_length_um,766371
 pisces_rsb_drain_irq,bench_lanes,4
 pisces_rsb_drain_irq,bench_latency_cycles,23
 pisces_rsb_drain_irq,bench_symbol_cycles,1024

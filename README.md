@@ -10,7 +10,7 @@ leaves first. The core clock runs at 1.35 GHz and the APB clock at 100 MHz.
 The block has four emission lanes, so a 4,096-point symbol leaves in 1,024
 cycles.
 
-![Floorplan of route_22](runs/floorplan.png)
+![Floorplan of route_23](runs/floorplan.png)
 
 The strip is 4:1: ingress pins on the north edge, emission pins on the south
 edge, APB, clocks and scan on the west edge, and the banks (blue) in two
@@ -28,41 +28,40 @@ picture from the final DEF (`make floorplan_picture`). The routed layout is in
 
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
+| 1.5 | 629219d | route_23 | the RTL of 1.4 laid out again with a top tree cut into compact parts and a routed balance that picks the leaf drivers' Vt by leakage, which meet the clock insertion and leakage targets |
 | 1.4 | 980dfcc | route_22 | laid out again from the RTL, which holds the drain interrupt of 1.3; a symbol that starts on the sample after another symbol's first kept sample is kept; the Vt recovery holds every setup and hold figure of both modes at SS, TT and FF |
 | 1.3 | 95714c1 | route_21 with the drain interrupt ECO | drain interrupt (register interface version 2) in spare cells and metal only; base layers, pins and abstract of 1.2 |
 | 1.2 | cea8b99 | route_21 | 71 clusters of spare cells in the base layers for metal-only changes; every pin held where release 1.1 put it; new tests for two earlier mutant survivors, the two-cycle APB reset and the descriptor release window |
 | 1.1 | 098c680 | route_20 | every memory clock gated by its access; each register cluster of a clock gate on a copy of the gate and a leaf buffer, which cut the clock network's power |
 | 1.0 | 5f627c3 | route_19 | first release |
 
-### Release 1.4: the drain interrupt in the RTL, the descriptor push and the Vt recovery's guard
+### Release 1.5: the clock tree of the new layout
 
-Release 1.4 lays the block out again from the RTL as route_22, with the outline, pins,
-memory placement, power grid, spare clusters and clock structure of release 1.2. The
-RTL holds the drain interrupt that release 1.3 patched into route_21, and the ingress
-no longer loses a symbol that starts on the sample after another symbol's first kept
-sample: a descriptor push in the cycle after a push is refused only when the queue is
-really full. The Vt recovery times the layout on OpenROAD's extraction, keeps at least
-the worst inner setup slack on each swapped cell, returns any group of swaps that
-lowers a figure, and stops the flow if a setup or hold figure of either mode is lower
-at SS, TT or FF than before it. The record is
-[runs/release_1.4.rst](runs/release_1.4.rst).
+Release 1.5 lays the RTL of release 1.4 out again as route_23, from the same placement.
+Each part of the top tree is cut across the axis that keeps its sectors nearest to the
+centres of the halves, and the routed balance gives each leaf driver the lowest-leakage
+Vt that keeps its registers within 8 ps of the median arrival. The clock insertion at
+SS falls from 361.9 to 337.6 ps and the logic cells' TT leakage after the recovery from
+54.96 to 44.08 uW. The record is [runs/release_1.5.rst](runs/release_1.5.rst).
 
-State at commit 980dfcc (figures from the whole sign-off with `--record` on the working
-build of that commit's files, and the own checks):
+State at commit 629219d (figures from `make signoff SIGNOFF_FLAGS=--record` on the
+working build of that commit's files, which rebuilt the layout, ran the own checks and
+the whole sign-off):
 
-- Closed: the whole sign-off ended in **SIGNOFF PASS pisces_rsb: 30 passed; not applicable: frozen, antenna, levels, record**. Setup +18.5 ps at SS and hold
-  +7.0 ps at FF in the functional mode, scan shift +193.0 and +7.0 ps; the sign-off
-  read every setup and hold figure of both modes at SS, TT and FF unchanged or higher
-  after the Vt recovery than before it, on the same database; 12 chains of 1,474 and
-  1,475 flops, all flushed; coverage 98.9% of lines and 97.8% of branches; mutants 90%
-  and 100%; 16 of 16 planted faults caught; equivalence proved by the sign-off and the
-  own run; the abstract is 1.2's byte for byte.
-- Open: the clock insertion at SS (361.9 ps against 350 ps) and the logic cells' TT
-  leakage after the recovery (55.0 uW against 52.1 uW plus the spares' own) miss their
-  targets, and `make signoff` fails on the clock report for that reason. The release
-  run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) was not made for
-  1.4. See
-  "What is closed and what is open".
+- Closed: the whole sign-off ended in **SIGNOFF PASS pisces_rsb: 30 passed; not
+  applicable: frozen, antenna, levels, record**, and every own check of `make signoff`
+  passed, the clock report and the leakage check among them. Setup +25.1 ps at SS and
+  hold +6.5 ps at FF in the functional mode, scan shift +200.5 and +6.5 ps; the
+  sign-off reads every setup and hold figure of both modes at SS, TT and FF unchanged
+  or higher after the Vt recovery than before it.
+- Open: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`)
+  and the DRC draws of route_23 (see "What is closed and what is open").
+
+Release 1.4 (commit 980dfcc, route_22) built the drain interrupt of 1.3 from the RTL,
+kept a symbol that starts on the sample after another symbol's first kept sample, and
+gave the Vt recovery the guard that holds every setup and hold figure of both modes at
+SS, TT and FF ([runs/release_1.4.rst](runs/release_1.4.rst)). Its layout missed the
+clock insertion and leakage targets that release 1.5 meets.
 
 ### Release 1.3 and the scripts of its ECO
 
@@ -101,91 +100,74 @@ from the placed cells, taps and memories. The specification's floorplan section 
 the derivation. The planned size is 61,300 cells, the first synthesis at four lanes,
 with a ceiling of 123,000.
 
-The 1.4 column gives route_22 from the whole sign-off with `--record` on the working
-build of commit 980dfcc and from the own checks on that build, unless it says otherwise.
-The 1.2 column gives route_21 from the release run of commit cea8b99, and the 1.3
-column the drain interrupt ECO on route_21 from its own sign-off (release record of
-1.3). Power, the memories' leakage and IR drop rest on the abstract memory models and
-are estimates.
+The 1.5 column gives route_23 from `make signoff SIGNOFF_FLAGS=--record` on the working
+build of commit 629219d (the whole sign-off and the own checks on that build), unless it
+says otherwise. The 1.4 column gives route_22 from the whole sign-off with `--record` on
+the working build of commit 980dfcc, and the 1.2 column route_21 from the release run of
+commit cea8b99. Power, the memories' leakage and IR drop rest on the abstract memory
+models and are estimates.
 
-| Target | Limit | 1.4 (route_22) | 1.3 (ECO on route_21) | 1.2 (route_21) | Run of the 1.4 figure |
+| Target | Limit | 1.5 (route_23) | 1.4 (route_22) | 1.2 (route_21) | Run of the 1.5 figure |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +18.5 ps at SS and hold WNS +7.0 ps at FF in the functional mode; scan shift +193.0 ps and +7.0 ps | +11.9 and +3.3 ps; scan shift +231.0 and +3.3 ps | +12.8 and +9.0 ps; scan shift +232.2 and +9.0 ps | sign-off, slack, both modes at SS, TT and FF |
-| Vt recovery loses no setup or hold, either mode, any corner | no figure lower | met: all 12 sign-off figures equal or higher after the recovery (func setup at SS +18.500 ps before and after) | route_21's cells | missed, not then measured: func setup at SS +20.7 ps before, +12.8 ps after (rebuild of route_21) | sign-off `--only parasitics,slack` on `eco.def` and `final.def` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 740.7 ps | met: setup WNS +25.1 ps at SS and hold WNS +6.5 ps at FF in the functional mode; scan shift +200.5 ps and +6.5 ps | +18.5 and +7.0 ps; scan shift +193.0 and +7.0 ps | +12.8 and +9.0 ps; scan shift +232.2 and +9.0 ps | sign-off, slack, both modes at SS, TT and FF |
+| Vt recovery loses no setup or hold, either mode, any corner | no figure lower | met: all 12 sign-off figures equal or higher after the recovery (func setup at SS +25.045 ps before, +25.127 ps after) | met (+18.500 and +18.500 ps) | missed, not then measured: +20.7 ps before, +12.8 ps after (rebuild of route_21) | sign-off `--only parasitics,slack` on `eco.def`, whole sign-off on `final.def` |
 | symbol_lane_cycles (symbol_cycles x lanes) | at most 4,096 | 1,024 x 4 = 4,096 | 4,096 | 4,096 | sign-off, bench and goals |
 | bench_latency_cycles | at most 28 | 23 | 23 | 23 | sign-off, bench and goals |
-| synthesized cells | planned 61,300, at most 123,000 | 61,860 in the netlist (synth_cells), 61,645 without its buffers and ties (the size check's count) | 61,579 (netlist for equivalence only) | 61,184 and 61,118 | sign-off, size |
+| synthesized cells | planned 61,300, at most 123,000 | 61,860 in the netlist (synth_cells), 61,645 without its buffers and ties (the size check's count) | the same | 61,184 and 61,118 | sign-off, size |
 | die area | at most 59,200 um2 | 59,198.1 um2 | the same | the same | sign-off, goals |
-| utilization (cells, taps and memories over the core) | 62% at freeze | 65.1% after routing (64.8% without the spares) | 64.7% | 62.4% placed, 64.7% after routing | utilization report |
-| spare cells | about 1% of the cell area, clusters about 20 um apart | 71 clusters of 16 cells, 1,136 cells and 158.4 um2, each cluster complete on the routed layout, at 1.2's places | 101 in use | 71 clusters, 1,136 cells | floorplan check on the routed layout |
-| pins | each equal to 1.1's | 386 of 386 equal; the abstract is 1.2's byte for byte | unchanged | 386 of 386 | floorplan check, view build |
-| clk insertion at SS, no derate | 350 ps | **missed: 361.9 ps** (TT 300.3 ps, FF 270.7 ps) | 345.3 ps | 345.3 ps | clock report |
-| clk skew at SS, no derate | 40 ps | 34.8 ps (TT 41.6 ps, FF 49.7 ps) | 25.1 ps | 25.1 ps | clock report |
-| clock slew | 60 ps at TT | 30.1 ps | 31.7 ps | 31.7 ps | sign-off, clocks |
-| memories' power from their views, workload at TT (estimate) | at most 40 mW | 3.0 mW | not run | 3.0 mW | power check summed by part |
-| clock network's power, workload at TT | at most 15 mW | 9.4 mW (3,570 cells) | 8.7 mW | 8.7 mW | power check summed by part |
-| TT leakage of the logic cells, before and after Vt recovery | after at most 52.1 uW plus the spares' own | **missed: 62.9 uW and 55.0 uW**, of which the spares 0.15 uW | route_21's cells | 55.9 uW and 48.7 uW | Vt recovery stage |
-| TT leakage of the clock network | | 33.2 uW over 3,570 cells | route_21's | 25.6 uW over 3,351 cells | clock report |
+| utilization (cells, taps and memories over the core) | 62% at freeze | 62.6% placed, 65.0% after routing (64.8% without the spares) | 65.1% after routing | 62.4% placed, 64.7% after routing | floorplan check, utilization report |
+| spare cells | about 1% of the cell area, clusters about 20 um apart | 71 clusters of 16 cells, 1,136 cells and 158.4 um2, each cluster complete on the routed layout, at 1.2's places | the same | 71 clusters, 1,136 cells | floorplan check on the routed layout |
+| pins | each equal to 1.1's | 386 of 386 equal; the abstract is 1.2's byte for byte | the same | 386 of 386 | floorplan check, view build |
+| clk insertion at SS, no derate | 350 ps | met: 337.6 ps (TT 276.3 ps, FF 246.4 ps) | missed: 361.9 ps | 345.3 ps | clock report |
+| clk skew at SS, no derate | 40 ps | 20.1 ps (TT 27.1 ps, FF 33.9 ps) | 34.8 ps | 25.1 ps | clock report |
+| clock slew | 60 ps at TT | 30.9 ps | 30.1 ps | 31.7 ps | sign-off, clocks |
+| memories' power from their views, workload at TT (estimate) | at most 40 mW | 3.0 mW | 3.0 mW | 3.0 mW | power check summed by part |
+| clock network's power, workload at TT | at most 15 mW | 9.0 mW (3,570 cells) | 9.4 mW | 8.7 mW | power check summed by part |
+| TT leakage of the logic cells, before and after Vt recovery | after at most 52.1 uW plus the spares' own | met: 52.8 uW and 44.1 uW, of which the spares 0.15 uW (leakage check: 44.082 uW against 52.250 uW) | missed: 62.9 uW and 55.0 uW | 55.9 uW and 48.7 uW | Vt recovery stage, leakage check |
+| TT leakage of the clock network | | 22.2 uW over 3,570 cells, 438 of them SLVT | 33.2 uW, 830 SLVT | 25.6 uW over 3,351 cells | clock report |
 | router DRC markers | 0 | 0 | 0 | 0 | route and ECO stages, sign-off, routing |
-| DRC (sign-off deck) | no class beyond a stock block's, over at least 345 windows | 0 markers outside the stock rules in 352 of 637 windows over 13 draws (the record run's and seeds 1 to 12) | 311 windows | 349 windows | sign-off, drc and draws with seeds |
-| static IR drop per rail (estimate) | 3% | VDD 1.81%, VSS 1.06% | VDD 1.88%, VSS 0.88% | VDD 1.22%, VSS 0.82% | sign-off, ir |
-| power on the workload at TT (estimate) | | 87.2 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 86.6 mW | 85.5 mW | sign-off, power |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 1.0%, LVT 16.4%, RVT 82.6% of 82,655 cells | 1.2's | SLVT 0.7%, LVT 19.1%, RVT 80.2% | Vt mix report |
+| DRC (sign-off deck) | no class beyond a stock block's, over at least 345 windows | not met: 0 markers outside the stock rules in 228 of 637 windows over 3 draws (the record run's and seeds 1 and 2) | 352 of 637 windows in 13 draws | 349 windows | sign-off, drc and draws with seeds |
+| static IR drop per rail (estimate) | 3% | VDD 1.82%, VSS 1.38% | VDD 1.81%, VSS 1.06% | VDD 1.22%, VSS 0.82% | sign-off, ir |
+| power on the workload at TT (estimate) | | 86.9 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 87.2 mW | 85.5 mW | sign-off, power |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 0.5%, LVT 15.8%, RVT 83.6% of 82,078 cells | SLVT 1.0%, LVT 16.4%, RVT 82.6% | SLVT 0.7%, LVT 19.1%, RVT 80.2% | Vt mix report |
 | coverage over the 12 runs | 90% of lines and branches | lines 98.9%, branches 97.8% | 98.9% and 97.8% | 98.9% and 97.7% | sign-off, coverage |
 | mutants | 85% (all), 70% (control) | 90% (27 of 30) and 100% (20 of 20) | 90% and 100% | 90% and 100% | sign-off, mutants |
-| planted faults of the design review | each caught | 16 of 16, the five drain faults and `push_after_push` among them | 15 of 15 | 10 of 10 | sign-off, faults |
-| scan chains | 12, balanced within one flop | 12 of 1,474 and 1,475 flops, all flushed | 12 of 1,474 and 1,475 | 12 of 1,473 and 1,474 | scan flush |
-| hand-off views | each check passes | 21 of 21 items pass; the rebuilt check passes 7 of 7 (committed views equal to the built ones) | 7 of 7 rebuilt | 21 of 21 | view check, sign-off, rebuilt |
-| equivalence of the final netlist with the RTL | proved | proved by the sign-off (equiv, and rtl with 16,258 of 17,717 registers' next states and 64 random runs without a difference) and by the own run (two proofs) | proved | proved | sign-off, equiv and rtl; own equivalence run |
+| planted faults of the design review | each caught | 16 of 16 | 16 of 16 | 10 of 10 | sign-off, faults |
+| scan chains | 12, balanced within one flop | 12 of 1,474 and 1,475 flops, all flushed | the same | 12 of 1,473 and 1,474 | scan flush |
+| hand-off views | each check passes | 21 of 21 items pass; the rebuilt check passes 7 of 7 (committed views equal to the built ones) | the same | 21 of 21 | view check, sign-off, rebuilt |
+| equivalence of the final netlist with the RTL | proved | proved by the sign-off (equiv, and rtl with 16,259 of 17,717 registers' next states and 64 random runs without a difference) and by the own run (two proofs) | proved | proved | sign-off, equiv and rtl; own equivalence run |
 
 ## What is closed and what is open
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- A symbol that starts on the sample right after another symbol's first kept sample
-  is emitted, and `OVERRUNS` counts nothing, where the ingress used to refuse every
-  descriptor push in the cycle after a push. The scheduler's `desc_near_full` lets the
-  ingress refuse such a push only when the queue is really full. The `desc_full` run
-  carries the four cases as its second scenario, and the planted fault
-  `push_after_push` fails it. The specification's model decision, the pipeline model and
-  the testbench's reference model take the same rule, and both Murphi models pass.
-- The Vt recovery holds every setup and hold figure of both modes at SS, TT and FF. The
-  sign-off's slack check on route_22's database before and after the recovery reads no
-  figure lower (release record). `make vt_guard_test`, which CI runs, shows the
-  functional guard and the scan shift guard each failing on a recovery that gives up
-  setup.
-- The drain interrupt is built from the RTL. Its five planted faults join the ten of
-  the design review and the new one in the sign-off configuration (16 in all), and CI
-  runs the faults check.
-- The clock gate test enable check follows `scan_en` through pairs of inverters, which
-  setup repair now puts on the `scan_en` tree, and fails on an odd count
-  (`make clock_checks_test`).
-- The interface document, the specification and the integration notes state the
-  `pclk` period limit, when a symbol takes its descriptor, what `OVERRUNS` counts, the
-  regions that can overwrite another stream, the latency's edges, the write queue's
-  input rate and the other corrections of this release.
+- The clock insertion at SS is 337.6 ps, within the target of 350 ps, and the skew
+  20.1 ps. Each part of the top tree is now cut across the axis that leaves its sectors
+  nearest to the centres of the halves, where a fixed rule had made third-level groups
+  up to 224 um wide on route_22.
+- The logic cells leak 44.1 uW at TT after the recovery, within 52.1 uW plus the
+  spares' 0.15 uW. The routed balance spends SLVT only where a leaf driver's registers
+  would otherwise fall more than 8 ps from the median arrival, so the tree holds 438
+  SLVT cells where route_22's held 830, and the clock network leaks 22.2 uW.
+- `make report_leakage` fails when the logic cells' TT leakage after the recovery is
+  over its target, as the clock report fails on the insertion, and `make signoff` runs
+  both. It failed on route_22 (54.961 uW against 52.250 uW).
+- The specification's latency table counts the bank write's completion register, the
+  bank read's centre register and, at two lanes, the cycle of the word's second half,
+  and totals 23 cycles at four lanes and 24 at two, as the testbench measures.
 
-Earlier releases closed the spare clusters and the pins of 1.1 (1.2), the memory clock
-gating (1.1) and the drain interrupt ECO (1.3); their records list the items.
+Release 1.4 closed the lost symbol after a push in the cycle after a push, the Vt
+recovery's guard, the drain interrupt in the RTL and the document corrections listed in
+its record. Earlier releases closed the spare clusters and the pins of 1.1 (1.2), the
+memory clock gating (1.1) and the drain interrupt ECO (1.3).
 
 Open:
 
-- The clock insertion at SS is 361.9 ps, over the target of 350 ps (route_21: 345.3 ps).
-  The latest sinks are the two staging memories' clock pins. Their sector hangs on the
-  third-level buffer `clock_h3_1`, which drives 19 sectors (78 fF, 67 ps of slew) from a
-  second-level buffer 107 um from its parent, and the balance cannot speed them, since
-  every cell on the way is SLVT already. The skew, 34.8 ps, meets its target, and setup
-  and hold are met with the tree as it is.
-- The logic cells leak 55.0 uW at TT after the recovery, over the target of 52.1 uW plus
-  the spares' 0.15 uW (route_21: 48.7 uW). The clock network's share rose from 25.6 to
-  33.2 uW: the tree of route_22 has 3,570 cells, 830 of them SLVT, against 3,351 and 573
-  on route_21, because the balance picks SLVT where the new placement needs it. Release
-  1.2 saw the same when its first spare placement moved the logic (spare_1 in its
-  record).
-- The release run of 1.4 from a clean checkout with the release bars was not made; the
-  figures come from the whole sign-off with `--record` on the working build.
-- DRC: 285 of route_22's 637 windows were not drawn (352 checked in 13 draws, no marker
-  outside the stock rules). The draws fall mostly on the centre and the row bands.
+- The release run of 1.5 from a clean checkout with the release bars was not made; the
+  figures come from `make signoff SIGNOFF_FLAGS=--record` on the working build.
+- DRC: route_23's GDS was drawn in 3 draws (the record run's and seeds 1 and 2), 228 of
+  637 windows with no marker outside the stock rules, under the 345 windows of the
+  target. Seeds 3 to 12 draw the further windows that route_22's draws held.
 - The sign-off cannot run the two-lane testbench: its bench check runs only the
   design's own testbench, and its mutant check stops on a testbench of another lane
   count. `signoff/pending` lists it with a reason that starts with `tool:`.
@@ -194,8 +176,8 @@ Open:
   check stopped again with "Parameter not found: 'LANES'". `make bench_two_lanes`,
   which CI runs, stands in and passes all twelve runs at two lanes; the release runs do
   not run it.
-- The timing model writer's `fft_ready` hold (`make model_hold_probe`): on route_22 the
-  model and the timer agree within 0.1 ps at SS, TT and FF, where on route_21 the model
+- The timing model writer's `fft_ready` hold (`make model_hold_probe`): on route_23 the
+  model and the timer agree within 0.2 ps at SS, TT and FF, where on route_21 the model
   gave a falling `fft_ready` 4.4 ps more hold constraint at SS. The cause of that
   difference inside the writer was not found.
 - The write queues are guaranteed not to overflow up to two samples a cycle over all
@@ -221,14 +203,17 @@ Known weaknesses:
   model does not follow the write queues.
 - The clock report's skew is the spread of the late arrivals. The spread from the
   earliest early arrival to the latest late one, which the report prints beside it, is
-  55.8 ps at SS.
+  40.1 ps at SS.
 - The 312 clock gates of the `clk` registers are copied into 1,542 cells, beside the 20
   memory gates. The own equivalence run proves the copies only against the synthesized
   netlist, not against the RTL in one step.
-- The hold repair at the tree stage adds 3,957 cells.
+- The hold repair at the tree stage adds 3,770 cells.
 - The route, balance and timing ECO stages and the views time the layout on the router's
-  own extraction, which read 18 ps more slack than OpenROAD's on route_21's worst path
-  after the recovery. Only the Vt recovery reads OpenROAD's extraction.
+  own extraction, which reads more setup slack than OpenROAD's. Only the Vt recovery
+  reads OpenROAD's extraction.
+- The balance's window is judged by its prediction of each leaf driver's delay (1.35
+  times from LVT to RVT, 0.8 to SLVT), not timed cell by cell, and the routed tree's
+  register arrivals move by up to the window before the timing ECO repairs hold.
 - The flow's sessions of three corners pick another register for the port budgets'
   mean clock arrival than the sign-off's sessions of one, so port paths read up to 3 ps
   apart. The recovery's floor leaves port paths out for that reason, and its own figures
@@ -268,11 +253,12 @@ Other targets:
 | `make final gds views` | the flow from synthesis to the routed layout (clock balance, timing ECO and Vt recovery with its guards included), its GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, Vt-mix report) |
 | `make check_views` | the check of the hand-off views against each other and the flat timing of the layout |
 | `make manifest` | the list of the uncommitted hand-off files with sizes and checksums (`views/MANIFEST.rst`) |
-| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, equivalence, clock report, utilization, Vt mix, floorplan and scan, views) and the whole sign-off; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | a clean rebuild, the project's own netlist and layout checks (scan flush, reset X check, equivalence, clock report, leakage check, utilization, Vt mix, floorplan and scan, views) and the whole sign-off; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bench` | the testbench at four lanes, every run once (`BENCH_RUNS` picks runs) |
 | `make bench_two_lanes` | the testbench built at two lanes, with every run once |
 | `make vt_guard_test` | the Vt recovery with swapped cells allowed down to -40 ps and none returned, on which both guards must fail |
 | `make report_clock` | the clock report at SS, TT and FF: insertion, skew, slew, the clock network's cells and leakage, and each memory gate's enable slack |
+| `make report_leakage` | the logic cells' TT leakage of the final layout, which fails over 52.1 uW plus the spare cells' own |
 | `make power_parts POWER_RUN=build/signoff/NAME` | the power of the final layout by part, from a sign-off run that held the power check (after `make report_clock`) |
 | `make clock_checks_test` | the stage count and test enable checks of the clock tree on a broken copy of the tree, where each must fail |
 | `make check_floorplan check_layout` | the floorplan, pin table, spare and chain checks of the placed and of the routed layout |
