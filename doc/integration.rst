@@ -10,15 +10,16 @@ short wires. What the block does at its ports and registers is given in the inte
 document (Pisces-RSB interface), and its internal design in the specification
 (Pisces-RSB specification).
 
-The figures in these notes belong to route_22, the layout of release 1.4 (commit
-980dfcc). They were taken from the working build of that commit, which ``make final gds
-views`` made, by the whole sign-off with ``--record`` (the record run) and by the
-project's own checks. Release 1.4 keeps the outline, the pins, the spare clusters and
-the clock structure of release 1.2 (commit cea8b99, layout route_21), and its abstract is
-that of release 1.2 byte for byte, so an abstract of release 1.1, 1.2 or 1.4 fits. Its
-RTL holds the drain interrupt and a change to the descriptor push, and its Vt recovery
-changed, so its clock, timing, leakage and port figures differ from those of route_21.
-Each table names its run and the report that gave its figures.
+The figures in these notes belong to route_23, the layout of release 1.5 (commit
+629219d). They were taken from the working build of that commit, which ``make signoff
+SIGNOFF_FLAGS=--record`` made from an empty build folder, by the whole sign-off with
+``--record`` (the record run) and by the project's own checks. Release 1.5 keeps the
+outline, the pins, the spare clusters and the clock structure of release 1.2 (commit
+cea8b99, layout route_21), and its abstract is that of release 1.2 byte for byte, so an
+abstract of release 1.1, 1.2, 1.4 or 1.5 fits. Its RTL is that of release 1.4, with the
+drain interrupt and a change to the descriptor push. Its top clock tree is cut and
+balanced anew, so its clock, timing, leakage and port figures differ from those of
+route_22 and route_21. Each table names its run and the report that gave its figures.
 
 Two instances
 -------------
@@ -40,7 +41,7 @@ Pins
 The pins are placed by edge as below. Positions are pin centres, measured along the north
 and south edges from the die's west edge and along the west edge from its south edge.
 
-.. list-table:: Signal pins (route_22, route_21 and route_20, abstract)
+.. list-table:: Signal pins (route_23, route_22, route_21 and route_20, abstract)
    :header-rows: 1
 
    * - Edge and layer
@@ -128,16 +129,16 @@ Insertion is the latest rising arrival at a register or memory clock pin, counte
 the clock port, and skew is the spread of those arrivals. Both come from the late
 analysis without the OCV derate, with each port driven by the ``BUFx4_ASAP7_75t_R`` that
 the block's constraints assume. The early to late spread runs from the earliest arrival
-of the early analysis to the latest of the late one. In route_22, ``clk`` has 17,577
+of the early analysis to the latest of the late one. In route_23, ``clk`` has 17,577
 such pins and ``pclk`` 138. The spare flip-flops are not among them, because their clock
 pins are tied.
 
-route_22 keeps the clock structure of route_21 and route_20, in which each memory's clock
+route_23 keeps the clock structure of route_21 and route_20, in which each memory's clock
 is gated by its access, and each register cluster of a clock gate has its own copy of the
 gate with a leaf buffer below it, as the specification describes (Pisces-RSB
 specification, sections "Memory clocks" and "Clock tree").
 
-.. list-table:: Clock insertion and skew (route_22, clock report, scripts/report_clock.tcl)
+.. list-table:: Clock insertion and skew (route_23, clock report, scripts/report_clock.tcl)
    :header-rows: 1
 
    * - Clock
@@ -147,40 +148,37 @@ specification, sections "Memory clocks" and "Clock tree").
      - Early to late spread (ps)
    * - ``clk``
      - SS
-     - 361.9
-     - 34.8
-     - 55.8
+     - 337.6
+     - 20.1
+     - 40.1
    * - ``clk``
      - TT
-     - 300.3
-     - 41.6
-     - 56.0
+     - 276.3
+     - 27.1
+     - 41.4
    * - ``clk``
      - FF
-     - 270.7
-     - 49.7
-     - 60.9
+     - 246.4
+     - 33.9
+     - 45.4
    * - ``pclk``
      - SS
-     - 178.0
+     - 174.4
      - 4.0
      - 13.0
    * - ``pclk``
      - TT
-     - 128.6
-     - 4.4
-     - 10.1
+     - 125.7
+     - 3.6
+     - 9.7
    * - ``pclk``
      - FF
-     - 103.4
-     - 5.8
-     - 9.2
+     - 100.8
+     - 5.2
+     - 9.0
 
 The specification's targets for ``clk`` at SS are 350 ps of insertion and 40 ps of skew.
-route_22 meets the skew target and misses the insertion target by 11.9 ps. The latest
-sinks, the clock pins of the two staging memories, hang on a third-level buffer that
-drives 19 sectors, and every cell on their path is SLVT already. Setup and hold are met
-with the tree as it is. The specification sets no target at TT or FF.
+route_23 meets both. The specification sets no target at TT or FF.
 
 The Liberty views give each clock pin's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, indexed by the transition at the pin. They count from an ideal
@@ -189,7 +187,7 @@ the report. The table gives them for a rising edge with a 20 ps transition, besi
 mean arrival at the block's registers that the functional SDC view states in its header.
 That mean carries the constraints' driver and OCV derate.
 
-.. list-table:: Clock pin insertion (route_22, Liberty views and functional SDC view)
+.. list-table:: Clock pin insertion (route_23, Liberty views and functional SDC view)
    :header-rows: 1
 
    * - Clock
@@ -199,34 +197,34 @@ That mean carries the constraints' driver and OCV derate.
      - Register mean, SDC header (ps)
    * - ``clk``
      - SS
-     - 292.8
-     - 344.2
-     - 316.0
+     - 288.6
+     - 327.1
+     - 315.5
    * - ``clk``
      - TT
-     - 233.4
-     - 286.4
-     - 253.5
+     - 229.0
+     - 269.1
+     - 251.4
    * - ``clk``
      - FF
-     - 200.1
-     - 258.5
-     - 221.2
+     - 196.2
+     - 239.5
+     - 218.0
    * - ``pclk``
      - SS
-     - 135.0
-     - 147.0
-     - 170.9
+     - 133.4
+     - 145.5
+     - 167.4
    * - ``pclk``
      - TT
-     - 102.0
-     - 112.1
-     - 123.5
+     - 100.6
+     - 110.2
+     - 121.0
    * - ``pclk``
      - FF
-     - 83.3
-     - 92.6
-     - 98.0
+     - 81.9
+     - 90.9
+     - 95.9
 
 Balance your clock tree to the Liberty figures at the transition that your tree delivers
 at each pin, the maximum for late and the minimum for early arrivals, as you would for
@@ -309,7 +307,7 @@ The view check times the ports once with the SS and FF Liberty models in a top l
 once flat with the netlist and the parasitics of the same corner. The table gives the
 worst slack of each interface.
 
-.. list-table:: Port slack, flat and with the Liberty model (route_22, view check, scripts/check_views.py)
+.. list-table:: Port slack, flat and with the Liberty model (route_23, view check, scripts/check_views.py)
    :header-rows: 1
 
    * - Interface
@@ -318,35 +316,32 @@ worst slack of each interface.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - ingress
-     - 167.9
-     - 168.2
-     - 12.7
-     - 12.7
+     - 170.7
+     - 171.1
+     - 15.1
+     - 15.7
    * - emission
-     - 156.1
-     - 156.4
-     - 58.7
-     - 58.8
+     - 142.1
+     - 141.9
+     - 61.1
+     - 61.0
    * - ``fft_ready``
-     - 16.3
-     - 16.6
-     - 22.6
-     - 22.7
+     - 38.4
+     - 38.9
+     - 20.1
+     - 20.5
    * - APB
-     - 5,022.0
-     - 5,020.7
-     - 7.6
-     - 5.6
+     - 5,022.2
+     - 5,021.0
+     - 8.0
+     - 6.2
 
-The model agrees with the flat timing within 0.3 ps at every ingress, emission and
+The model agrees with the flat timing within 0.6 ps at every ingress, emission and
 ``fft_ready`` slack in the table. At the APB ports it reads less slack than the flat
-timing, by 1.3 ps of setup at SS and 2.0 ps of hold at FF, and the widest difference of
-any item is 2.2 ps of setup at FF, all within the check's limit of 5 ps. The check passes
-all 21 of its items. At SS the model gives ``fft_ready`` 66.1 ps of hold and the flat
-timing 65.6 ps. Against route_21 the ingress inputs lost 5.4 ps of setup slack at SS and
-9.0 ps of hold slack at FF, ``fft_ready`` lost 2.1 ps of setup slack at SS, the APB
-inputs 2.3 ps of hold slack at FF, and the emission outputs gained 12.9 ps of setup
-slack. Every port keeps its budget.
+timing, by 1.2 ps of setup at SS and 1.9 ps of hold at FF, and the widest difference of
+any item is 2.1 ps of setup at FF, all within the check's limit of 5 ps. The check passes
+all 21 of its items. At SS the model gives ``fft_ready`` 79.6 ps of hold and the flat
+timing 79.2 ps. Every port keeps its budget.
 
 This item failed on route_19. There the model gave a rising ``fft_ready`` 14.3 ps more
 hold constraint than the timer at SS, so the model's hold slack of 67.0 ps at SS lay
@@ -357,7 +352,7 @@ the same netlist, parasitics and constraints with both pins driven without slew 
 compares the worst hold constraint of each input edge with the first entry of the
 model's table.
 
-.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_22, model hold probe, scripts/model_hold_probe.py)
+.. list-table:: Hold constraint of ``fft_ready`` against ``clk``, model and timer (route_23, model hold probe, scripts/model_hold_probe.py)
    :header-rows: 1
 
    * - Corner
@@ -366,22 +361,22 @@ model's table.
      - Falling input, model (ps)
      - Falling input, timer (ps)
    * - SS
-     - 197.75
-     - 197.74
-     - 214.32
-     - 214.32
+     - 199.45
+     - 199.36
+     - 188.53
+     - 188.38
    * - TT
-     - 173.74
-     - 173.79
-     - 183.95
-     - 184.03
+     - 177.21
+     - 177.32
+     - 175.68
+     - 175.73
    * - FF
-     - 172.55
-     - 172.60
-     - 171.43
-     - 171.48
+     - 171.45
+     - 171.53
+     - 169.12
+     - 169.17
 
-On route_22 the model's hold constraint agrees with the timer's within 0.1 ps for both
+On route_23 the model's hold constraint agrees with the timer's within 0.2 ps for both
 input edges at every corner. On route_21 the falling input read 4.42 ps more in the model
 than in the timer at SS, which put the model's ``fft_ready`` hold slack at SS 3.7 ps
 below the flat timing's.
@@ -400,9 +395,9 @@ no combinational path from an input to an output.
 The sign-off times the block flat in both modes at each corner, with the 5% OCV derate
 and the clock uncertainties of the constraints. The table gives the worst setup and hold
 slack of each mode and corner. Paths that end at an output port are reported apart, and
-they keep at least 52.5 ps of setup and 53.5 ps of hold in both modes.
+they keep at least 58.1 ps of setup and 53.4 ps of hold in both modes.
 
-.. list-table:: Worst slack (route_22, record run at commit 980dfcc)
+.. list-table:: Worst slack (route_23, record run at commit 629219d)
    :header-rows: 1
 
    * - Mode
@@ -411,28 +406,28 @@ they keep at least 52.5 ps of setup and 53.5 ps of hold in both modes.
      - Hold (ps)
    * - functional
      - SS
-     - 18.5
-     - 26.9
+     - 25.1
+     - 24.6
    * - functional
      - TT
-     - 123.8
-     - 17.0
+     - 138.1
+     - 16.6
    * - functional
      - FF
-     - 175.5
-     - 7.0
+     - 188.1
+     - 6.5
    * - scan shift
      - SS
-     - 193.0
-     - 26.9
+     - 200.5
+     - 24.6
    * - scan shift
      - TT
-     - 375.0
-     - 17.0
+     - 382.7
+     - 16.6
    * - scan shift
      - FF
-     - 460.0
-     - 7.0
+     - 468.4
+     - 6.5
 
 Because the port budgets count from the mean clock arrival at the port registers, the
 sign-off also measures the port register skew, which is the largest distance of any
@@ -441,7 +436,7 @@ such register's clock arrival from that mean. ``clk`` has 305 port registers and
 functional mode and 500 ps for ``pclk`` and for both clocks in scan shift. The scan
 shift mode gives the same skews as the functional mode.
 
-.. list-table:: Port register skew, functional mode (route_22, record run at commit 980dfcc)
+.. list-table:: Port register skew, functional mode (route_23, record run at commit 629219d)
    :header-rows: 1
 
    * - Clock
@@ -450,15 +445,15 @@ shift mode gives the same skews as the functional mode.
      - Limit (ps)
    * - ``clk``
      - SS
-     - 7.8
+     - 8.3
      - 37.0
    * - ``clk``
      - TT
-     - 14.2
+     - 12.2
      - 37.0
    * - ``clk``
      - FF
-     - 19.2
+     - 15.9
      - 37.0
    * - ``pclk``
      - SS
@@ -466,11 +461,11 @@ shift mode gives the same skews as the functional mode.
      - 500
    * - ``pclk``
      - TT
-     - 2.0
+     - 1.7
      - 500
    * - ``pclk``
      - FF
-     - 2.8
+     - 2.4
      - 500
 
 Interrupt
@@ -487,59 +482,59 @@ Power
 
 The supply pins are the M9 straps of the block's grid. ``VDD`` has 47 straps and ``VSS``
 48, each 1.6 um wide, running north to south from 2.151 um to 120.969 um above the die's
-south edge (route_22, route_21, route_20 and route_19, abstract). Straps of one net stand
+south edge (route_23, route_22, route_21, route_20 and route_19, abstract). Straps of one net stand
 10 um apart, and the two nets alternate every 5 um.
 
 The kit's memory models give leakage and power at the typical corner only, so every
 figure that includes the memories is an estimate.
 
-.. list-table:: Leakage at TT after the Vt recovery (route_22, Vt recovery stage)
+.. list-table:: Leakage at TT after the Vt recovery (route_23, Vt recovery stage)
    :header-rows: 1
 
    * - Group
      - Leakage (uW)
    * - sequential cells
-     - 8.8
+     - 9.0
    * - combinational cells
-     - 13.0
+     - 12.8
    * - clock network
-     - 33.2
+     - 22.2
    * - logic cells in all
-     - 55.0
+     - 44.1
    * - of which spare cells
      - 0.15
    * - memories (estimate)
      - 2,449.1
    * - block (estimate)
-     - 2,504.1
+     - 2,493.2
 
-The clock report of route_22 gives the same 33.2 uW at TT for the 3,570 cells of the
-clock network. The spare cells count among the sequential and combinational cells.
-Before the Vt recovery the logic cells leak 62.9 uW, 20.9 uW of it in the combinational
+The clock report of route_23 gives the same 22.2 uW at TT for the 3,570 cells of the
+clock network, and ``make report_leakage`` 44.1 uW for the logic cells. The spare cells count among the sequential and combinational cells.
+Before the Vt recovery the logic cells leak 52.8 uW, 21.5 uW of it in the combinational
 cells, and the recovery changes no other group.
 
 The sign-off's power check computes the power at TT from the activity of the bench's
-workload run at 1.35 GHz, without glitches. For route_22 the figures are those of the
+workload run at 1.35 GHz, without glitches. For route_23 the figures are those of the
 record run. The memories' power is only what their typical Liberty views and the
 sign-off configuration's full-load figures state, so every figure that includes it is an
 estimate. The parts are summed from the power of each instance, and the clock network is
 every cell that the clock report lists.
 
-.. list-table:: Power on the workload at TT (route_22, power check of the record run, scripts/power_by_part.py)
+.. list-table:: Power on the workload at TT (route_23, power check of the record run, scripts/power_by_part.py)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - block (estimate)
-     - 87.2
+     - 86.9
    * - memories (estimate)
      - 71.5, or 82% of the block
    * - clock network, 3,570 cells
-     - 9.4
+     - 9.0
    * - registers and latches
      - 4.2
    * - other logic
-     - 2.1
+     - 2.2
    * - spare cells, 1,136
      - below 0.05
 
@@ -554,7 +549,7 @@ drop of the chip grid up to those pins adds to the block's own. If your chip hol
 static drop from its supply to the block's cells within the same 3%, the chip grid may
 take only what the block leaves.
 
-.. list-table:: Static IR drop at TT (route_22, record run at commit 980dfcc)
+.. list-table:: Static IR drop at TT (route_23, record run at commit 629219d)
    :header-rows: 1
 
    * - Rail
@@ -563,23 +558,20 @@ take only what the block leaves.
      - Worst cell and position (um)
      - Left to the chip grid within 3% (mV)
    * - ``VDD``
-     - 1.81
-     - 12.7
+     - 1.82
+     - 12.8
      - ``clock_leaf_188`` at (267.084, 120.15)
-     - 8.3
+     - 8.2
    * - ``VSS``
-     - 1.06
-     - 7.4
-     - ``clock_h3_1`` at (152.82, 18.36)
-     - 13.6
+     - 1.38
+     - 9.7
+     - ``_090829_`` at (200.286, 30.78)
+     - 11.4
 
 Every figure in this table is an estimate, because it rests on the memories' power. The
 worst drop on ``VDD`` lies near the north edge east of the centre, at a leaf buffer of
-the clock tree, and the worst on ``VSS`` at a third-level buffer of the tree. M5 straps
-cross the row rails every 5.4 um over the whole core. Release 1.2 (route_21) dropped
-1.22% on ``VDD`` and 0.82% on ``VSS``, release 1.1 (route_20) 1.18% and 0.82%, and
-release 1.0 (route_19) 2.17% and 1.57%, where branch buffers that toggled in every cycle
-stood. route_18, with M5 straps every 10.8 um, failed the sign-off with 3.79% on ``VDD``.
+the clock tree, and the worst on ``VSS`` at a logic cell south of the centre. M5 straps
+cross the row rails every 5.4 um over the whole core.
 
 Scan
 ----
@@ -589,7 +581,7 @@ Hold ``scan_en`` low in functional mode, where it is the shift enable and the te
 of every clock gate. The chains are stitched after placement, and they hold 17,696 flops.
 The 142 spare flops are on no chain until a change uses them (section "Spare cells").
 
-.. list-table:: Scan chains (route_22, scan flush of the own checks, scripts/scan_flush.sh)
+.. list-table:: Scan chains (route_23, scan flush of the own checks, scripts/scan_flush.sh)
    :header-rows: 1
 
    * - Chains
@@ -605,12 +597,12 @@ The 142 spare flops are on no chain until a change uses them (section "Spare cel
 Chain 0 is the only chain that passes through the ``pclk`` domain, and it has a lockup
 latch at each crossing. ``scan_lockup_0_337`` is clocked from ``clk`` and passes the
 chain into the APB registers, and ``scan_lockup_0_475`` is clocked from ``pclk`` and
-passes it back (route_22, netlist). You can therefore shift all 12 chains at once with
+passes it back (route_23, netlist). You can therefore shift all 12 chains at once with
 both clocks driven from the tester clock.
 
 The scan shift mode runs both clocks at 100 MHz and gives the scan ports 2 ns each way.
 It holds ``scan_en`` at 1, and every other port keeps its functional budget. The scan
-flush of route_22 shifted all 12 chains for 3,014 cycles of 10 ns and passed on each.
+flush of route_23 shifted all 12 chains for 3,014 cycles of 10 ns and passed on each.
 
 Spare cells
 -----------
