@@ -1,7 +1,8 @@
 Release 1.5
 ===========
 
-Release 1.5 of Pisces-RSB lays the RTL of release 1.4 out again as route_23, with a
+Release 1.5 of Pisces-RSB is commit d8b58fe, whose layout files are those of commit
+629219d. It lays the RTL of release 1.4 out again as route_23, with a
 changed top tree and a changed routed balance. The outline, the pins, the memory
 placement, the power grid, the spare clusters, the placement and the tree's eight
 stages are those of route_22. route_23 meets the clock insertion target at SS and the
@@ -266,3 +267,18 @@ simulation 24 of 24; IR drop VDD 1.82% and VSS 1.38% (estimate); power 86.9 mW o
 workload at TT, of which 71.5 mW in the memories and 9.0 mW in the clock network
 (estimate). The clock slew at TT is 30.9 ps. The record wrote 18 figures to
 ``runs/signoff.csv``.
+
+Release run
+-----------
+
+A clean clone of commit d8b58fe with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` in 70 minutes. The flow rebuilt route_23 with
+the working build's GDS and DEF byte for byte (SHA-256 4af68282... and b2376d23...), every
+own check passed, and the sign-off ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    figures: synth_cells=61860 power_mw=86.928 setup_slack_ns=0.025127 hold_slack_ns=0.006495 symbol_lane_cycles=4096
+    SIGNOFF PASS pisces_rsb: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The lock check had no locked limits to compare in that clone, and passed in the record
+run on the working tree.

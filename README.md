@@ -28,7 +28,7 @@ picture from the final DEF (`make floorplan_picture`). The routed layout is in
 
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
-| 1.5 | 629219d | route_23 | the RTL of 1.4 laid out again with a top tree cut into compact parts and a routed balance that picks the leaf drivers' Vt by leakage, which meet the clock insertion and leakage targets |
+| 1.5 | d8b58fe | route_23 | the RTL of 1.4 laid out again with a top tree cut into compact parts and a routed balance that picks the leaf drivers' Vt by leakage, which meet the clock insertion and leakage targets |
 | 1.4 | 980dfcc | route_22 | laid out again from the RTL, which holds the drain interrupt of 1.3; a symbol that starts on the sample after another symbol's first kept sample is kept; the Vt recovery holds every setup and hold figure of both modes at SS, TT and FF |
 | 1.3 | 95714c1 | route_21 with the drain interrupt ECO | drain interrupt (register interface version 2) in spare cells and metal only; base layers, pins and abstract of 1.2 |
 | 1.2 | cea8b99 | route_21 | 71 clusters of spare cells in the base layers for metal-only changes; every pin held where release 1.1 put it; new tests for two earlier mutant survivors, the two-cycle APB reset and the descriptor release window |
@@ -44,18 +44,19 @@ Vt that keeps its registers within 8 ps of the median arrival. The clock inserti
 SS falls from 361.9 to 337.6 ps and the logic cells' TT leakage after the recovery from
 54.96 to 44.08 uW. The record is [runs/release_1.5.rst](runs/release_1.5.rst).
 
-State at commit 629219d (figures from `make signoff SIGNOFF_FLAGS=--record` on the
-working build of that commit's files, which rebuilt the layout, ran the own checks and
-the whole sign-off):
+State at commit d8b58fe, whose layout files are those of commit 629219d:
 
-- Closed: the whole sign-off ended in **SIGNOFF PASS pisces_rsb: 30 passed; not
-  applicable: frozen, antenna, levels, record**, and every own check of `make signoff`
-  passed, the clock report and the leakage check among them. Setup +25.1 ps at SS and
-  hold +6.5 ps at FF in the functional mode, scan shift +200.5 and +6.5 ps; the
-  sign-off reads every setup and hold figure of both modes at SS, TT and FF unchanged
-  or higher after the Vt recovery than before it.
-- Open: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`)
-  and the DRC draws of route_23 (see "What is closed and what is open").
+- Closed: the release run, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+  of d8b58fe with an empty build folder, ended in **SIGNOFF PASS pisces_rsb: 30 passed;
+  not applicable: lock, frozen, antenna, levels**, and every own check of `make signoff`
+  passed, the clock report and the leakage check among them. The clone held no locked
+  limits to compare, and the lock check passed in the record run on the working build
+  of 629219d, which wrote `runs/signoff.csv`. The release run's record check found all
+  20 figures equal to that file, and its GDS and DEF are the working build's byte for
+  byte. Setup +25.1 ps at SS and hold +6.5 ps at FF in the functional mode, scan shift
+  +200.5 and +6.5 ps; the sign-off reads every setup and hold figure of both modes at
+  SS, TT and FF unchanged or higher after the Vt recovery than before it.
+- Open: the DRC draws of route_23 (see "What is closed and what is open").
 
 Release 1.4 (commit 980dfcc, route_22) built the drain interrupt of 1.3 from the RTL,
 kept a symbol that starts on the sample after another symbol's first kept sample, and
@@ -141,6 +142,8 @@ models and are estimates.
 
 Closed in release 1.5:
 
+- The release run from a clean checkout with the release bars passed (SIGNOFF PASS,
+  30 passed), which release 1.4 had not made.
 - The clock insertion at SS is 337.6 ps, within the target of 350 ps, and the skew
   20.1 ps. Each part of the top tree is now cut across the axis that leaves its sectors
   nearest to the centres of the halves, where a fixed rule had made third-level groups
@@ -163,8 +166,6 @@ memory clock gating (1.1) and the drain interrupt ECO (1.3).
 
 Open:
 
-- The release run of 1.5 from a clean checkout with the release bars was not made; the
-  figures come from `make signoff SIGNOFF_FLAGS=--record` on the working build.
 - DRC: route_23's GDS was drawn in 3 draws (the record run's and seeds 1 and 2), 228 of
   637 windows with no marker outside the stock rules, under the 345 windows of the
   target. Seeds 3 to 12 draw the further windows that route_22's draws held.
