@@ -282,3 +282,36 @@ own check passed, and the sign-off ended::
 
 The lock check had no locked limits to compare in that clone, and passed in the record
 run on the working tree.
+
+DRC windows
+-----------
+
+The sign-off's DRC deck runs on 128 of the die's 637 windows of 10 um, drawn anew for
+each ``--seed``. Seeds 1 to 12 ran on route_23's GDS (``signoff run
+signoff/pisces_rsb.toml --only drc --seed N -j 2 --out build/drc_seeds/seed_N``) beside
+the record run's draw, and ``scripts/drc_windows.py`` gives the union::
+
+    drc_windows: build/signoff/pisces_rsb: pass, 0 judged markers, 128 windows, 128 new, 128 of 637 in all (20.1%)
+    drc_windows: build/drc_seeds/seed_1: pass, 0 judged markers, 128 windows, 70 new, 198 of 637 in all (31.1%)
+    drc_windows: build/drc_seeds/seed_6: pass, 0 judged markers, 128 windows, 11 new, 299 of 637 in all (46.9%)
+    drc_windows: build/drc_seeds/seed_12: pass, 0 judged markers, 128 windows, 5 new, 351 of 637 in all (55.1%)
+    drc_windows: 351 of 637 windows checked in 13 draws, 0 judged markers
+    drc_windows: 286 windows not checked
+
+351 windows are drawn, over the 345 of the target, with no marker outside the rules
+that stock blocks break too.
+
+What went unchecked
+-------------------
+
+- 286 of the 637 DRC windows were not drawn.
+- The route, balance and timing ECO stages still time on the router's own extraction.
+- The balance's window rests on its prediction of each leaf driver's delay; the
+  arrivals it moves are timed by the ECO and the sign-off, not by the balance itself.
+- ``make bench_two_lanes`` and ``make check_floorplan_test`` were not run for this
+  release; the RTL and the floorplan scripts are those of release 1.4. ``make
+  vt_guard_test`` and ``make clock_checks_test`` ran on route_23 and each check failed
+  on its broken input as it must.
+- The two-lane testbench stays outside the sign-off: with an ``[[extra_bench]]`` that
+  defines ``RSB_LANES=2``, sign-off 1.6d ran only the design's twelve runs in its bench
+  check, and its mutants check stopped on "Parameter not found: 'LANES'".

@@ -56,7 +56,8 @@ State at commit d8b58fe, whose layout files are those of commit 629219d:
   byte. Setup +25.1 ps at SS and hold +6.5 ps at FF in the functional mode, scan shift
   +200.5 and +6.5 ps; the sign-off reads every setup and hold figure of both modes at
   SS, TT and FF unchanged or higher after the Vt recovery than before it.
-- Open: the DRC draws of route_23 (see "What is closed and what is open").
+- Open: 286 of the 637 DRC windows were not drawn, and the other items of "What is
+  closed and what is open".
 
 Release 1.4 (commit 980dfcc, route_22) built the drain interrupt of 1.3 from the RTL,
 kept a symbol that starts on the sample after another symbol's first kept sample, and
@@ -127,7 +128,7 @@ models and are estimates.
 | TT leakage of the logic cells, before and after Vt recovery | after at most 52.1 uW plus the spares' own | met: 52.8 uW and 44.1 uW, of which the spares 0.15 uW (leakage check: 44.082 uW against 52.250 uW) | missed: 62.9 uW and 55.0 uW | 55.9 uW and 48.7 uW | Vt recovery stage, leakage check |
 | TT leakage of the clock network | | 22.2 uW over 3,570 cells, 438 of them SLVT | 33.2 uW, 830 SLVT | 25.6 uW over 3,351 cells | clock report |
 | router DRC markers | 0 | 0 | 0 | 0 | route and ECO stages, sign-off, routing |
-| DRC (sign-off deck) | no class beyond a stock block's, over at least 345 windows | not met: 0 markers outside the stock rules in 228 of 637 windows over 3 draws (the record run's and seeds 1 and 2) | 352 of 637 windows in 13 draws | 349 windows | sign-off, drc and draws with seeds |
+| DRC (sign-off deck) | no class beyond a stock block's, over at least 345 windows | 0 markers outside the stock rules in 351 of 637 windows over 13 draws (the record run's and seeds 1 to 12) | 352 of 637 windows in 13 draws | 349 windows | sign-off, drc and draws with seeds |
 | static IR drop per rail (estimate) | 3% | VDD 1.82%, VSS 1.38% | VDD 1.81%, VSS 1.06% | VDD 1.22%, VSS 0.82% | sign-off, ir |
 | power on the workload at TT (estimate) | | 86.9 mW, of which 71.5 mW in the memories (68.5 mW of it the configured full-load figures) | 87.2 mW | 85.5 mW | sign-off, power |
 | Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 0.5%, LVT 15.8%, RVT 83.6% of 82,078 cells | SLVT 1.0%, LVT 16.4%, RVT 82.6% | SLVT 0.7%, LVT 19.1%, RVT 80.2% | Vt mix report |
@@ -166,13 +167,12 @@ memory clock gating (1.1) and the drain interrupt ECO (1.3).
 
 Open:
 
-- DRC: route_23's GDS was drawn in 3 draws (the record run's and seeds 1 and 2), 228 of
-  637 windows with no marker outside the stock rules, under the 345 windows of the
-  target. Seeds 3 to 12 draw the further windows that route_22's draws held.
+- DRC: 286 of route_23's 637 windows were not drawn (351 checked in 13 draws, no marker
+  outside the stock rules). The draws fall mostly on the centre and the row bands.
 - The sign-off cannot run the two-lane testbench: its bench check runs only the
   design's own testbench, and its mutant check stops on a testbench of another lane
   count. `signoff/pending` lists it with a reason that starts with `tool:`.
-  Tried again for release 1.4 (sign-off 1.6d) with an `[[extra_bench]]` that defines
+  Tried again for releases 1.4 and 1.5 (sign-off 1.6d) with an `[[extra_bench]]` that defines
   `RSB_LANES=2`: the bench check ran only the design's twelve runs, and the mutants
   check stopped again with "Parameter not found: 'LANES'". `make bench_two_lanes`,
   which CI runs, stands in and passes all twelve runs at two lanes; the release runs do
